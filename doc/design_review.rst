@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, by readers who
+had only the requirements and the plan and who worked concrete cases
+through it. Every case below held against the plan as it then stood, and
+the specification (the interface specification and the plan) was changed
+as the fix column says. The last column names the bench run or flow step
+that exercises the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - The SPI reset synchronizer releases on ``spi_sck``, which runs only
+       in a frame, so the first frame after ``rst_n`` loses two bits. A
+       frame cut short leaves the bit counter misaligned.
+     - high
+     - Shift register and bit counter are cleared asynchronously while
+       ``spi_cs_n`` is high. Only the request toggle and holding register
+       sit behind the SPI reset synchronizer.
+     - bench run ``test=spi``: first frame after reset, cut frame
+   * - DR-2
+     - Five compares give 32 outcomes, but 33 are needed: with
+       ``edge[0]`` = 100 and tof = 50 the hit lands in bin 0.
+     - medium
+     - A sixth compare against ``edge[0]`` beside the first search stage.
+     - bench run ``test=binning``; model test
+   * - DR-3
+     - ``bin ^ sx ^ sy`` sends a 4x4 block to four banks and a diagonal
+       to one bank, which then backs up during a readout.
+     - high
+     - Bank = ``bin[2:0] ^ sx[2:0] ^ {sy[1:0], sy[2]}``.
+     - model spread check; bench run ``test=region_hash``
+   * - DR-4
+     - A drop toggle flipping every cycle loses drops when two flips fall
+       between two ``clk_core`` samples.
+     - medium
+     - Drops counted in ``clk_link`` and passed Gray-coded.
+     - bench run ``test=fifo`` with ``clk_link`` fast
+   * - DR-5
+     - MISO must carry the first data bit on the edge that captures the
+       last address bit, before the ``clk_core`` handshake can return.
+     - medium
+     - Eight dummy cycles in a read; MISO loaded after the synchronized
+       acknowledge.
+     - bench run ``test=spi``: phase sweep, write then read
+   * - DR-6
+     - ``link_rst_n`` resets the write pointer while the read side is
+       still running, which can see a partial pointer and pop stale
+       words.
+     - high
+     - The write pointer is reset only by ``rst_n``. The read side sees a
+       link reset through its own synchronizer, stops popping and
+       discards the FIFO contents (see DR-17).
+     - bench run ``test=link_reset``
+   * - DR-7
+     - The chip's shift mode times ``link_data`` against the shift clock
+       through a core view written in ``func``, which has no such arc.
+     - high
+     - Core timing views written per mode and corner.
+     - chip sign-off in ``shift`` (pending)
+   * - DR-8
+     - Bin edges rewritten while hits flow bin a hit by a mix of old and
+       new edges.
+     - medium
+     - Guarded registers are taken only with acquisition disabled and
+       the core idle; otherwise refused and flagged.
+     - bench run ``test=registers``
+   * - DR-9
+     - Hits before the first trigger after a reset are measured against a
+       stale trigger time.
+     - medium
+     - Dropped and counted in ``DROP_NO_TRIGGER``.
+     - bench run ``test=resets``; model test
+   * - DR-10
+     - With ``rdo_clk`` taken early in the tree, hold at the readout pins
+       fails by about 0.12 ns at the fast corner.
+     - high
+     - The 17 output registers and the ``rdo_clk`` gate share one leaf
+       beside the east pads; delay cells set the offset.
+     - output hold at fast in core and chip timing (pending)
+   * - DR-11
+     - Every output pad breaks its Liberty limits at 10 pF, and a 4 mA pad
+       makes ``irq`` too slow.
+     - medium
+     - ``sg13g2_IOPadOut30mA`` on every output, pad pins listed as macro
+       pins with the reason.
+     - chip sign-off, electrical (pending)
+   * - DR-12
+     - The floorplan's column widths add up to more than the core, and
+       52% utilization with little logic gives a core narrower than the
+       macros.
+     - medium
+     - West column width derived from the outline; the FIFO moves above
+       the bank array if the cell area is small.
+     - floorplan check in CI; placement
+   * - DR-13
+     - The locked cell ceiling is twice the plan, and neither limits file
+       holds the insertion, skew or hold-buffer targets.
+     - medium
+     - No change to the limits. The project's own clock report and
+       hold-buffer figure measure them; each is pending until met.
+     - cell count per synthesis in ``runs/``; clock report (pending)
+   * - DR-14
+     - A trigger refused at a full FIFO makes every following hit use the
+       previous trigger, until the next stored trigger.
+     - high
+     - After a refused trigger the receiver refuses hits until it has
+       stored a later trigger.
+     - bench run ``test=fifo``; model test
+   * - DR-15
+     - The counter SRAMs power up with random contents and are never
+       cleared, so the first frame returns junk.
+     - high
+     - After ``rst_n`` every bank writes zero to all 1,024 rows before any
+       link word or readout is taken (``STATUS.ready``).
+     - bench run ``test=resets``: counters loaded, reset, read zero
+   * - DR-16
+     - Hits that arrive while acquisition is disabled sit in the FIFO and
+       are binned with the next settings.
+     - medium
+     - Pops go on while disabled; triggers are latched and hits
+       discarded before binning. Idle means no accepted hit in flight.
+     - bench run ``test=registers``
+   * - DR-17
+     - ``link_rst_n`` asynchronously clears read-side flops that feed
+       running ``clk_core`` logic.
+     - high
+     - ``link_rst_n`` reaches each clock through a plain synchronizer and
+       acts synchronously: the read side stops popping, drains and
+       discards the FIFO.
+     - bench run ``test=link_reset``; crossing check (pending)
+   * - DR-18
+     - The trigger time stays valid after a link reset, so a hit from the
+       restarted detector is measured against an old trigger.
+     - medium
+     - The link reset's flush clears the trigger time's valid mark.
+     - bench run ``test=link_reset``; model test
+   * - DR-19
+     - An SPI write that spans ``rst_n`` is carried out after the reset.
+     - medium
+     - After ``rst_n`` the core ignores SPI requests until it has seen
+       ``spi_cs_n`` high; such a frame has no effect.
+     - bench run ``test=spi``

@@ -1,0 +1,342 @@
+Lugoj-TOFH plan
+===============
+
+Lugoj-TOFH is a time-of-flight histogramming chip in IHP SG13G2. It takes
+the hit stream of an event-mode pixel detector over a 32-bit parallel
+link, measures each hit's flight time against the last trigger, bins it,
+and adds one to a counter per (superpixel, bin). The host reads the 8,192
+counters of a frame over a 16-bit output port and sets the chip up over
+SPI. The chip runs at 100 MHz and is signed off at the slow corner
+(1.08 V, 125 C) and the fast corner (1.32 V, -40 C). What is seen at the
+pins and in the registers is specified in the interface specification;
+this document covers the structure, the floorplan, the clocks and the
+budgets behind it.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - contents
+   * - ``tofh_core``
+     - all logic, the event FIFO SRAM and the eight bank SRAMs
+   * - ``tofh_chip``
+     - 96 pad sites, corner cells, seal ring, fill, chip power ring and
+       one ``tofh_core``
+
+The core is hardened once and placed in the chip as a block. The chip
+holds pads and wiring only, so every register and clock gate is in the
+core.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - module
+   * - link receiver
+     - ``clk_link``
+     - ``tofh_link_rx``
+   * - event FIFO, 512x32 two-port SRAM
+     - ``clk_link``, ``clk_core``
+     - ``tofh_event_fifo``
+   * - flight time
+     - ``clk_core``
+     - ``tofh_flight_time``
+   * - bin search
+     - ``clk_core``
+     - ``tofh_bin_search``
+   * - superpixel
+     - ``clk_core``
+     - ``tofh_superpixel``
+   * - hash and router
+     - ``clk_core``
+     - ``tofh_hash_router``
+   * - coalescing queue and bank update, eight banks of 1024x32
+     - ``clk_core``
+     - ``tofh_bank``
+   * - readout
+     - ``clk_core``
+     - ``tofh_readout``
+   * - SPI target and registers
+     - ``spi_sck``, ``clk_core``
+     - ``tofh_spi_target``, ``tofh_regfile``
+   * - clocks and resets
+     - all
+     - ``tofh_clock_reset``
+
+Cycle n is the ``clk_core`` edge n after the FIFO read is enabled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - unit
+     - what is registered
+   * - 1
+     - event FIFO
+     - SRAM read data (6.6 ns clock-to-output at slow)
+   * - 2
+     - flight time, superpixel
+     - tof or trigger latch, x and y offsets
+   * - 3 to 7
+     - bin search, superpixel
+     - one bin bit per stage, shift and range check
+   * - 8
+     - hash and router
+     - index, bank and bank address in the launch register
+   * - 9
+     - router
+     - repeater register in the bank channel
+   * - 10
+     - queue
+     - merged or new entry, or straight to the issue register
+   * - 11
+     - bank update
+     - SRAM read port latches the address
+   * - 12
+     - bank update
+     - read data register at the SRAM pins (7.5 ns clock-to-output)
+   * - 13
+     - bank update
+     - forward select and 32-bit saturating add
+   * - 14
+     - bank update
+     - SRAM write port latches the new value
+
+An uncontended hit is written 14 cycles after its pop. A later update to
+the same address reads the SRAM before up to three older updates have
+been written (the third on the same edge as the read, which the SRAM
+leaves undefined), so the forward select takes the newest of those three
+results in place of the read data.
+
+The router holds a credit counter per bank, set to the queue's entry
+count. It spends a credit for each event that it launches and gets one
+back through a repeater register when the event merges, bypasses the
+queue, or leaves its entry. A launch register whose bank has no credit
+stalls the front end and the FIFO pops. No ready signal crosses the die in
+one cycle.
+
+The queue size ``COALESCE_ENTRIES`` is planned at 8 and allowed from 4 to
+16. After the first synthesis it is set to the value whose cell count
+comes nearest to 30,000 (see ``runs/``).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - ports
+   * - event FIFO
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - A write on ``clk_link``, B read on ``clk_core``
+   * - bank 0 to 7
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - 685.49 x 385.37
+     - A read, B write, both on ``clk_core``
+
+The wrappers ``tofh_sram_fifo`` and ``tofh_sram_bank`` tie the BIST inputs
+off and ``A_DLY``, ``B_DLY`` to 1. All signal pins lie on one long edge,
+so a macro is placed R0 or MX with that edge facing its logic. Macro area
+is 2.264 mm2.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+   * - ``clk_core``
+     - pad at the northwest corner
+     - 10 ns, 40 ns in scan shift
+   * - ``clk_link``
+     - west side, forwarded with the link data
+     - 10 ns, asynchronous to ``clk_core``
+   * - ``spi_sck``
+     - south side
+     - 40 ns, asynchronous, runs only in a frame
+   * - ``rdo_clk``
+     - generated on the ``rdo_clk`` output from ``clk_core``
+     - 10 ns
+
+The modes are ``func`` and ``shift``. In ``shift`` (``test_mode`` = 1,
+``scan_en`` = 1) the test clock muxes run the ``clk_link`` and ``spi_sck``
+domains on ``clk_core``, the reset synchronizers pass ``rst_n`` through,
+and every clock gate is open. Setup uncertainty is 300 ps and hold
+uncertainty 50 ps in both modes, with 5% derating early and late.
+
+The crossings are the FIFO's Gray pointers, the read side's ready flag,
+the Gray-coded dropped-word count, the synchronized ``link_rst_n`` and
+``spi_cs_n``, and the SPI request and acknowledge toggles, whose data are
+held stable while the toggle travels. Each has a ``set_max_delay`` of at
+most 10 ns with ``set_false_path -hold``.
+
+Resets
+~~~~~~
+
+``rst_n`` asserts asynchronously in every domain, and each domain's
+synchronizer releases it on its own clock. ``link_rst_n`` reaches
+``clk_link`` and ``clk_core`` through plain two-stage synchronizers and
+acts as a synchronous reset there. We reset the FIFO write pointer and the
+dropped-word count only with ``rst_n``, so the ``clk_core`` side never
+sees either jump. On a link reset the read side stops popping, lets the
+read stage drain, moves its read pointer to the synchronized write
+pointer and clears the trigger time's valid mark. The receiver takes no
+word until the read side reports ready again through a synchronizer. An
+asynchronous clear of the read side was considered and dropped, because
+it would reach the running flight-time stage through the read data's
+valid flag.
+
+Floorplan
+---------
+
+The figures in this section are estimates until RTL freeze, when the
+outline is fixed from the measured cell area.
+
+Core and die size
+~~~~~~~~~~~~~~~~~
+
+With ``A_cell`` the standard-cell area after scan, tree and repair and
+2.264 mm2 of macros, 52% utilization gives a core area of
+``(A_cell + 2.264) / 0.52``. For 0.65 to 0.85 mm2 of cells that is 5.6 to
+6.0 mm2, a square of 2,370 to 2,450 um. The ring outside the core is 70 um
+of seal ring offset, 70 um of bond pad, 180 um of I/O cell and about 40 um
+of chip power ring, 360 um per side, so the die is 3,090 to 3,170 um
+square. 24 pads of 80 um fit on a side at about 110 um pitch.
+
+Placement
+~~~~~~~~~
+
+The data flow runs from northwest to east.
+
+* The FIFO SRAM sits in the northwest, R0 with its pins facing south,
+  next to the link pads. The link receiver lies between the pads and the
+  FIFO.
+* The front end and the register file lie in a west column whose width is
+  what the two bank columns leave. SPI sits at the south end of that
+  column, next to its pads.
+* The eight banks stand in two columns of four in the east. Rows 1 and 2
+  face each other across a horizontal logic channel (row 1 R0 above, row 2
+  MX below), rows 3 and 4 likewise. Each bank's queue and update pipeline
+  sit in the channel beside its own SRAM's pins.
+* The router runs west to east along the two channels, with a repeater
+  register in each. Readout collects at the east ends of the channels,
+  and its output stage sits next to the readout pads in the middle of the
+  east side.
+* Macros keep a 20 um halo. Standard-cell rows run only in the channels
+  and the west column.
+
+If the cell area comes out under 0.55 mm2, 52% utilization would need a
+core narrower than the two bank columns and the FIFO, so the FIFO then
+moves to the top of the bank array and the west column narrows.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails, TopMetal1 vertical straps and Metal5 straps across each SRAM
+to its Metal4 supply pins. The core's supply pins are its TopMetal1
+straps. The chip adds TopMetal2 horizontal straps and its ring, and joins
+the core's straps from TopMetal2. The 3% static drop is shared as 1.5%
+for the chip (pads, ring and TopMetal2) and 1.5% for the core (TopMetal1
+down to the cells), about 16 mV each at 1.08 V.
+
+Budgets
+-------
+
+SRAM read paths
+~~~~~~~~~~~~~~~
+
+A bank SRAM gives its read data 7.41 to 7.55 ns after the clock at slow,
+depending on load. With 0.3 ns of uncertainty, 5% late derating on the
+clock-to-output (0.37 ns) and a flop setup of about 0.1 ns, about 1.7 ns
+remain of the 10 ns cycle, less the clock skew between the SRAM pin and
+the flop. The read data register therefore sits at the data-out pins with
+no logic before it. The FIFO SRAM's 6.56 to 6.70 ns leaves about 2.6 ns,
+enough for the flight-time subtract in stage 2.
+
+SRAM internal clock latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's SRAM Liberty has no clock-tree-path attribute, so we take the
+internal clock latency from its address timing. The address setup
+constraint is negative and the hold constraint positive, which is the
+mark of a clock that reaches the internal latches later than the pin. We
+take the hold constraint at the smallest input and clock slews as the
+latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - address setup (ns)
+     - address hold (ns)
+     - latency counted in skew (ns)
+   * - slow
+     - -0.74
+     - 0.85
+     - 0.85
+   * - fast
+     - -0.24
+     - 0.34
+     - 0.34
+
+The clock report counts each SRAM sink at its pin arrival plus this
+latency. The SRAM clock pins are therefore placed earlier in the tree than
+the flops around them, which also helps the address hold at slow and the
+read path.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion delay is at most 3.5 ns from the ``clk_core`` pad to every
+flop and every SRAM clock pin, at both corners, and skew at most 0.6 ns.
+The trunk runs from the northwest corner to the middle of the bank
+array, about 1.7 mm, then splits to the two channels of each column. The
+front-end branches are held back to match the banks.
+
+Readout window
+~~~~~~~~~~~~~~
+
+``rdo_data`` must change between 1.0 and 5.0 ns after the ``rdo_clk``
+edge at the pins. Data and clock leave through the same pad type with the
+same 10 pF load, which takes 3.9 to 4.1 ns at slow and 1.4 to 1.8 ns at
+fast. The rise and fall of these pads differ by up to 0.36 ns at fast, so
+the data path from the shared clock leaf must trail the ``rdo_clk`` path
+by at least about 1.65 ns at fast and by at most about 4.1 ns at slow.
+The 17 output registers and the ``rdo_clk`` gate share one leaf beside
+the east pads, and the offset is made by delay cells between each
+register and its output.
+
+Test
+----
+
+Full scan with ``sg13g2_sdfrbp_1``, eight chains of about equal length,
+stitched by location after a first global placement, with a lockup latch
+where a chain changes clock branch. Chain i takes its input from
+``link_data[i]`` and ends on the ``rdo_data[i]`` output register. Shift
+runs at 25 MHz. The SRAMs are not in the chains.
+
+Sign-off
+--------
+
+Each level has its configuration in ``signoff/``, which includes the
+locked limits of the specification. The chip is timed in both modes, so
+the core's timing views are written for each mode and each corner, one
+session each. The project's own scripts measure what the sign-off command
+does not: utilization, insertion delay and skew per sink group, hold
+buffer area, electromigration, flat timing across both levels, the scan
+shift simulation, and a four-state simulation in which no control output
+is unknown after reset.

@@ -1,0 +1,53 @@
+# Lugoj-TOFH core partition: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 60000
+
+[timing]
+max_delay_ns = 10.0
+
+# Functional mode
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = ["clk_link"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = ["spi_sck"]
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.3]
+
+# Scan shift on the clk_core pad
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.3]
+
+# Generated and forwarded clocks take their master's period
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.05, 0.3]
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal2"
+
+[[goal]]
+figure = "bench_burst_throughput_pct"
+min = 100.0
+
+[[goal]]
+figure = "bench_latency_max_cycles"
+max = 15.0
