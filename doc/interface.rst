@@ -303,7 +303,9 @@ Registers
 ---------
 
 Registers are 32 bits. Unused bits read 0 and ignore writes. An address
-with no register reads 0 and ignores writes.
+with no register reads 0 and ignores writes. Every register resets to 0
+on ``rst_n``, so the bin edges and the region must be written before the
+first acquisition.
 
 .. list-table::
    :header-rows: 1
