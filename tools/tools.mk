@@ -1,0 +1,57 @@
+# Synthesis and equivalence of tofh_core, included by the top Makefile
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+PNR ?= laypnr
+
+CORE_RTL := $(filter-out rtl/tofh_chip.sv,$(wildcard rtl/*.sv))
+CORE_SDC := constraints/tofh_core.func.sdc
+CORE_BUILD ?= build/tofh_core
+CORE_SYNTH = $(CORE_BUILD)/synth
+CORE_EQCHECK = $(CORE_BUILD)/eqcheck
+
+# Empty keeps the RTL's own value. Set it only for sizing runs, together with
+# a CORE_BUILD of their own.
+COALESCE_ENTRIES ?=
+
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CORE_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib \
+            $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: synth eqcheck
+
+# Synthesis
+synth: $(CORE_SYNTH)/tofh_core.v
+
+$(CORE_SYNTH)/tofh_core.v: tools/synth.tcl $(CORE_RTL) $(CORE_SDC) constraints/tofh_core.common.sdc
+	rm -rf $(CORE_SYNTH)
+	mkdir -p $(CORE_SYNTH)
+	$(GATESYN) tools/synth.tcl $(CORE_SYNTH) $(CORE_SDC) \
+	    $(if $(COALESCE_ENTRIES),COALESCE_ENTRIES=$(COALESCE_ENTRIES)) \
+	    $(CORE_RTL) 2> $(CORE_SYNTH)/synth.log \
+	    || { tail -20 $(CORE_SYNTH)/synth.log; exit 1; }
+	grep -E '\[(FLOW-040|PROOF-001)\]' $(CORE_SYNTH)/synth.log
+	cat $(CORE_SYNTH)/counts.txt
+
+# Equivalence of the netlist with the RTL
+# eqcheck refuses paths through links and inputs in its working folder, so it
+# runs in the real build folder with every input one folder below.
+eqcheck: $(CORE_EQCHECK)/passed
+
+$(CORE_EQCHECK)/ref.v: $(CORE_RTL)
+	mkdir -p $(CORE_EQCHECK)
+	$(GATESYN) ref --top tofh_core $(addprefix --lib ,$(CORE_LIBS)) --threads 4 \
+	    $(if $(COALESCE_ENTRIES),-G COALESCE_ENTRIES=$(COALESCE_ENTRIES)) \
+	    -o $@ --findings $(CORE_EQCHECK)/ref.findings $(CORE_RTL) 2> $(CORE_EQCHECK)/ref.log \
+	    || { tail -20 $(CORE_EQCHECK)/ref.log; exit 1; }
+
+$(CORE_EQCHECK)/job.yaml: tools/eqcheck_job.yaml
+	mkdir -p $(CORE_EQCHECK)
+	sed -e 's|@KIT_REF@|$(KIT_REF)|g' tools/eqcheck_job.yaml > $@
+
+$(CORE_EQCHECK)/passed: $(CORE_SYNTH)/tofh_core.v $(CORE_EQCHECK)/ref.v $(CORE_EQCHECK)/job.yaml
+	rm -f $@
+	cd "$$(realpath $(CORE_BUILD))" && $(EQCHECK) --config eqcheck/job.yaml > eqcheck/eqcheck.out 2>&1; \
+	    status=$$?; grep Verdict eqcheck/eqcheck.out; exit $$status
+	touch $@
