@@ -1,0 +1,16 @@
+// Reset select for scan: select = 1 passes test_rst_n
+module tofh_reset_mux (
+    input  logic functional_rst_n,
+    input  logic test_rst_n,
+    input  logic select,
+    output logic rst_out_n
+);
+
+    sg13g2_mux2_2 u_cell (
+        .A0 (functional_rst_n),
+        .A1 (test_rst_n),
+        .S  (select),
+        .X  (rst_out_n)
+    );
+
+endmodule
