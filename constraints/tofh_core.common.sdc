@@ -20,7 +20,10 @@ set_load 0.06 [all_outputs]
 # Asynchronous resets
 # rst_n and link_rst_n assert at any time and release through the reset
 # synchronizers (in shift, rst_n reaches every reset pin directly), so we
-# only bound their spread to one core cycle.
+# only bound their spread to one core cycle. The input delay of 0 gives the
+# bound a start point.
+set_input_delay -clock clk_core 0 [get_ports {rst_n link_rst_n}]
+# One core cycle at most
 set_max_delay 10 -ignore_clock_latency -from [get_ports {rst_n link_rst_n}]
-# No clock launches them, so a hold check has nothing to compare against.
+# They are asynchronous to every clock, so no hold check applies.
 set_false_path -hold -from [get_ports {rst_n link_rst_n}]

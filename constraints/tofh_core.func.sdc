@@ -5,9 +5,17 @@ create_clock -name clk_core -period 10 [get_ports clk_core]
 create_clock -name clk_link -period 10 [get_ports clk_link]
 create_clock -name spi_sck -period 40 [get_ports spi_sck]
 
-# The readout clock leaves through the rdo_clk gate, and the host measures the
-# data window from that pin.
-create_generated_clock -name rdo_clk -source [get_ports clk_core] -master_clock clk_core -divide_by 1 [get_ports rdo_clk]
+# The readout clock is clk_core inverted, gated and delayed, and the host
+# measures the data window from its pin. The readout registers launch on
+# clk_core's rising edge, half a cycle before rdo_clk rises.
+create_generated_clock -name rdo_clk -source [get_ports clk_core] -master_clock clk_core -divide_by 1 -invert [get_ports rdo_clk]
+# Until the tree is built the clocks are ideal, but the delay cells in
+# rdo_clk's path set the readout window. We stand in their delay at the slow
+# corner (inverter, gate and five delay cells, about 2.0 ns) until the tree
+# gives the real one.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    set_clock_latency -source 2.0 [get_clocks rdo_clk]
+}
 
 # Mode
 # The test clock muxes pass clk_link and spi_sck, and the reset synchronizers
@@ -77,6 +85,11 @@ set_multicycle_path 1 -hold -to [get_ports irq]
 set_output_delay -clock rdo_clk -max 5.42 [get_ports {rdo_data* rdo_valid}]
 # min -1.61 = -1.0 + 0.95 * 3.91 (data pad, fall, slow) - 1.05 * 4.12 (rdo_clk pad, rise, slow)
 set_output_delay -clock rdo_clk -min -1.61 [get_ports {rdo_data* rdo_valid}]
+
+# The forwarded clock is an output as well. Its edges against the data are
+# checked through the generated clock above, and this bound keeps the port
+# itself from being left unconstrained.
+set_output_delay -clock clk_core 0 [get_ports rdo_clk]
 
 # Crossings
 # Every bound is one clk_core period with -ignore_clock_latency, and no hold
