@@ -295,9 +295,11 @@ bits 6:0 are the register address.
 A frame with fewer edges than its kind needs is discarded when
 ``spi_cs_n`` rises, and a frame with more ignores the extra bits. The first
 frame after ``rst_n`` works, also with ``spi_sck`` idle since the reset. A
-frame that is in progress while ``rst_n`` is low, or that began before
-``rst_n`` was released, has no effect, and a read in such a frame returns
-0. The host must keep ``spi_cs_n`` high for at least 100 ns between frames.
+frame may start in the first ``clk_core`` cycle after ``rst_n`` rises. A
+frame that began more than three ``clk_core`` cycles before ``rst_n`` rose
+has no effect, and a read in such a frame returns 0; for a frame that began
+within those three cycles either outcome is possible. The host must keep
+``spi_cs_n`` high for at least 100 ns between frames.
 
 Registers
 ---------
@@ -503,7 +505,8 @@ A link reset is seen in each clock through its own synchronizer. In
 ``clk_core`` the pops stop within three cycles, and once the read stage
 is empty the core discards the words left in the FIFO and clears the
 trigger time's valid mark. The receiver takes words again only after both
-sides have left the reset, about ten cycles after ``link_rst_n`` rises.
+sides have left the reset, 12 to 15 ``clk_link`` cycles after
+``link_rst_n`` rises (longer while a bank holds the pops back).
 Words received in the three ``clk_link`` cycles after ``link_rst_n``
 falls, and words that were in the FIFO, are either binned against the old
 trigger or discarded; the order is free. No word received after the reset

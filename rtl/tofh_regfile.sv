@@ -89,24 +89,25 @@ module tofh_regfile (
     logic [1:0] select_history;
     logic       spi_armed;
 
-    tofh_sync #(
-        .RESET_VALUE (1'b0)
-    ) u_select_sync (
+    // This synchronizer and the select history keep running during rst_n, so
+    // that a host that held spi_cs_n high through the reset may start a frame
+    // in the first cycle after it.
+    tofh_sync u_select_sync (
         .clk      (clk),
-        .rst_n    (rst_n),
+        .rst_n    (1'b1),
         .data_in  (spi_cs_n),
         .data_out (select_sync)
     );
 
+    always_ff @(posedge clk) begin
+        select_history <= {select_history[0], select_sync};
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            select_history <= '0;
             spi_armed <= 1'b0;
-        end else begin
-            select_history <= {select_history[0], select_sync};
-            if (select_history[1]) begin
-                spi_armed <= 1'b1;
-            end
+        end else if (select_history[1]) begin
+            spi_armed <= 1'b1;
         end
     end
 
