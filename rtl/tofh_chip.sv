@@ -18,12 +18,6 @@ module tofh_chip (
     output wire         irq
 );
 
-    // Supply nets of the pad ring
-    wire vdd;
-    wire vss;
-    wire iovdd;
-    wire iovss;
-
     // Pad side of the inputs
     // The pad pin is an inout in the pad model, and a simulator refuses an
     // input port wired straight to it as a write to an input, so each input
@@ -92,102 +86,58 @@ module tofh_chip (
 
     // Input pads
     sg13g2_IOPadIn u_pad_clk_core (
-        .iovdd (iovdd),
-        .iovss (iovss),
-        .vdd   (vdd),
-        .vss   (vss),
         .pad   (pad_clk_core),
         .p2c   (core_clk_core)
     );
 
     sg13g2_IOPadIn u_pad_rst_n (
-        .iovdd (iovdd),
-        .iovss (iovss),
-        .vdd   (vdd),
-        .vss   (vss),
         .pad   (pad_rst_n),
         .p2c   (core_rst_n)
     );
 
     sg13g2_IOPadIn u_pad_clk_link (
-        .iovdd (iovdd),
-        .iovss (iovss),
-        .vdd   (vdd),
-        .vss   (vss),
         .pad   (pad_clk_link),
         .p2c   (core_clk_link)
     );
 
     for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_pad_link_data
         sg13g2_IOPadIn u_pad (
-            .iovdd (iovdd),
-            .iovss (iovss),
-            .vdd   (vdd),
-            .vss   (vss),
             .pad   (pad_link_data[bit_index]),
             .p2c   (core_link_data[bit_index])
         );
     end
 
     sg13g2_IOPadIn u_pad_link_valid (
-        .iovdd (iovdd),
-        .iovss (iovss),
-        .vdd   (vdd),
-        .vss   (vss),
         .pad   (pad_link_valid),
         .p2c   (core_link_valid)
     );
 
     sg13g2_IOPadIn u_pad_link_rst_n (
-        .iovdd (iovdd),
-        .iovss (iovss),
-        .vdd   (vdd),
-        .vss   (vss),
         .pad   (pad_link_rst_n),
         .p2c   (core_link_rst_n)
     );
 
     sg13g2_IOPadIn u_pad_spi_sck (
-        .iovdd (iovdd),
-        .iovss (iovss),
-        .vdd   (vdd),
-        .vss   (vss),
         .pad   (pad_spi_sck),
         .p2c   (core_spi_sck)
     );
 
     sg13g2_IOPadIn u_pad_spi_cs_n (
-        .iovdd (iovdd),
-        .iovss (iovss),
-        .vdd   (vdd),
-        .vss   (vss),
         .pad   (pad_spi_cs_n),
         .p2c   (core_spi_cs_n)
     );
 
     sg13g2_IOPadIn u_pad_spi_mosi (
-        .iovdd (iovdd),
-        .iovss (iovss),
-        .vdd   (vdd),
-        .vss   (vss),
         .pad   (pad_spi_mosi),
         .p2c   (core_spi_mosi)
     );
 
     sg13g2_IOPadIn u_pad_test_mode (
-        .iovdd (iovdd),
-        .iovss (iovss),
-        .vdd   (vdd),
-        .vss   (vss),
         .pad   (pad_test_mode),
         .p2c   (core_test_mode)
     );
 
     sg13g2_IOPadIn u_pad_scan_en (
-        .iovdd (iovdd),
-        .iovss (iovss),
-        .vdd   (vdd),
-        .vss   (vss),
         .pad   (pad_scan_en),
         .p2c   (core_scan_en)
     );
@@ -195,71 +145,51 @@ module tofh_chip (
     // Output pads
     // Every output drives 10 pF on the board, hence the 30 mA pad throughout.
     sg13g2_IOPadOut30mA u_pad_rdo_clk (
-        .iovdd (iovdd),
-        .iovss (iovss),
-        .vdd   (vdd),
-        .vss   (vss),
         .pad   (rdo_clk),
         .c2p   (core_rdo_clk)
     );
 
     sg13g2_IOPadOut30mA u_pad_rdo_valid (
-        .iovdd (iovdd),
-        .iovss (iovss),
-        .vdd   (vdd),
-        .vss   (vss),
         .pad   (rdo_valid),
         .c2p   (core_rdo_valid)
     );
 
     for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_pad_rdo_data
         sg13g2_IOPadOut30mA u_pad (
-            .iovdd (iovdd),
-            .iovss (iovss),
-            .vdd   (vdd),
-            .vss   (vss),
             .pad   (rdo_data[bit_index]),
             .c2p   (core_rdo_data[bit_index])
         );
     end
 
     sg13g2_IOPadOut30mA u_pad_spi_miso (
-        .iovdd (iovdd),
-        .iovss (iovss),
-        .vdd   (vdd),
-        .vss   (vss),
         .pad   (spi_miso),
         .c2p   (core_spi_miso)
     );
 
     sg13g2_IOPadOut30mA u_pad_irq (
-        .iovdd (iovdd),
-        .iovss (iovss),
-        .vdd   (vdd),
-        .vss   (vss),
         .pad   (irq),
         .c2p   (core_irq)
     );
 
     // Supply pads, one of each kind per side
-    (* keep *) sg13g2_IOPadVdd u_pad_vdd_north (.iovdd (iovdd), .iovss (iovss), .vdd (vdd), .vss (vss));
-    (* keep *) sg13g2_IOPadVdd u_pad_vdd_east (.iovdd (iovdd), .iovss (iovss), .vdd (vdd), .vss (vss));
-    (* keep *) sg13g2_IOPadVdd u_pad_vdd_south (.iovdd (iovdd), .iovss (iovss), .vdd (vdd), .vss (vss));
-    (* keep *) sg13g2_IOPadVdd u_pad_vdd_west (.iovdd (iovdd), .iovss (iovss), .vdd (vdd), .vss (vss));
+    (* keep *) sg13g2_IOPadVdd u_pad_vdd_north ();
+    (* keep *) sg13g2_IOPadVdd u_pad_vdd_east ();
+    (* keep *) sg13g2_IOPadVdd u_pad_vdd_south ();
+    (* keep *) sg13g2_IOPadVdd u_pad_vdd_west ();
 
-    (* keep *) sg13g2_IOPadVss u_pad_vss_north (.iovdd (iovdd), .iovss (iovss), .vdd (vdd), .vss (vss));
-    (* keep *) sg13g2_IOPadVss u_pad_vss_east (.iovdd (iovdd), .iovss (iovss), .vdd (vdd), .vss (vss));
-    (* keep *) sg13g2_IOPadVss u_pad_vss_south (.iovdd (iovdd), .iovss (iovss), .vdd (vdd), .vss (vss));
-    (* keep *) sg13g2_IOPadVss u_pad_vss_west (.iovdd (iovdd), .iovss (iovss), .vdd (vdd), .vss (vss));
+    (* keep *) sg13g2_IOPadVss u_pad_vss_north ();
+    (* keep *) sg13g2_IOPadVss u_pad_vss_east ();
+    (* keep *) sg13g2_IOPadVss u_pad_vss_south ();
+    (* keep *) sg13g2_IOPadVss u_pad_vss_west ();
 
-    (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_north (.iovdd (iovdd), .iovss (iovss), .vdd (vdd), .vss (vss));
-    (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_east (.iovdd (iovdd), .iovss (iovss), .vdd (vdd), .vss (vss));
-    (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_south (.iovdd (iovdd), .iovss (iovss), .vdd (vdd), .vss (vss));
-    (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_west (.iovdd (iovdd), .iovss (iovss), .vdd (vdd), .vss (vss));
+    (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_north ();
+    (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_east ();
+    (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_south ();
+    (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_west ();
 
-    (* keep *) sg13g2_IOPadIOVss u_pad_iovss_north (.iovdd (iovdd), .iovss (iovss), .vdd (vdd), .vss (vss));
-    (* keep *) sg13g2_IOPadIOVss u_pad_iovss_east (.iovdd (iovdd), .iovss (iovss), .vdd (vdd), .vss (vss));
-    (* keep *) sg13g2_IOPadIOVss u_pad_iovss_south (.iovdd (iovdd), .iovss (iovss), .vdd (vdd), .vss (vss));
-    (* keep *) sg13g2_IOPadIOVss u_pad_iovss_west (.iovdd (iovdd), .iovss (iovss), .vdd (vdd), .vss (vss));
+    (* keep *) sg13g2_IOPadIOVss u_pad_iovss_north ();
+    (* keep *) sg13g2_IOPadIOVss u_pad_iovss_east ();
+    (* keep *) sg13g2_IOPadIOVss u_pad_iovss_south ();
+    (* keep *) sg13g2_IOPadIOVss u_pad_iovss_west ();
 
 endmodule
