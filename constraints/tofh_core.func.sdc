@@ -88,8 +88,9 @@ set_output_delay -clock rdo_clk -min -1.61 [get_ports {rdo_data* rdo_valid}]
 
 # The forwarded clock is an output as well. Its edges against the data are
 # checked through the generated clock above, and this bound keeps the port
-# itself from being left unconstrained.
-set_output_delay -clock clk_core 0 [get_ports rdo_clk]
+# itself from being left unconstrained. It counts from clk_core's falling
+# edge, which the port follows through the inverter.
+set_output_delay -clock clk_core -clock_fall 0 [get_ports rdo_clk]
 
 # Crossings
 # Every bound is one clk_core period with -ignore_clock_latency, and no hold

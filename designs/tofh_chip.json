@@ -95,8 +95,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/tofh_chip.func.sdc",
-      "constraints/tofh_chip.shift.sdc"
+      "constraints/tofh_chip.func.sdc"
     ]
   },
   "goal": {

@@ -96,8 +96,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/tofh_core.func.sdc",
-      "constraints/tofh_core.shift.sdc"
+      "constraints/tofh_core.func.sdc"
     ]
   },
   "goal": {

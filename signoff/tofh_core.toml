@@ -7,11 +7,68 @@ synth = "build/tofh_core/synth/tofh_core.v"
 def = "build/tofh_core/final/tofh_core.def"
 gds = "build/tofh_core/final/tofh_core.gds"
 
+# The layout is built on the kit's own technology LEF, whose via rules
+# include the TopMetal1 via array of the power grid
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Port budgets at the core's pins: the chip's budgets moved across the pads,
+# as derived in the core's constraints
+[[timing.port]]
+name = ["link_data*", "link_valid"]
+modes = ["func"]
+input_ns = [0.95, 5.2]
+against = "pin"
+
+[[timing.port]]
+name = ["spi_mosi"]
+modes = ["func"]
+input_ns = [-0.05, 16.7]
+against = "pin"
+
+# Against spi_sck's falling edge, 20 ns after the rising edge of the chip's budget
+[[timing.port]]
+name = ["spi_cs_n"]
+modes = ["func"]
+input_ns = [-20.05, -3.3]
+against = "pin"
+
+[[timing.port]]
+name = ["spi_miso"]
+modes = ["func"]
+output_ns = [1.5, 20.8]
+against = "pin"
+
+[[timing.port]]
+name = ["irq"]
+modes = ["func"]
+output_ns = [1.5, 14.8]
+against = "pin"
+
+[[timing.port]]
+name = ["rdo_data*", "rdo_valid"]
+modes = ["func"]
+output_ns = [-1.61, 5.42]
+against = "pin"
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [-0.05, 10.7]
+output_ns = [1.5, 14.8]
+against = "pin"
+
+# An input pad drives each input, and each output drives a pad pin and its wire
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_2"
+load_ff = 60.0
 
 [[mode]]
 name = "func"
