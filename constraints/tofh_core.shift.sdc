@@ -27,8 +27,7 @@ set_input_delay -clock clk_core -max 10.7 $shift_inputs
 set_input_delay -clock clk_core -min -0.05 $shift_inputs
 
 # Scan outputs and the other outputs
-# rdo_clk is an output like the rest here: in shift it is timed as a clock
-# that leaves through its gate as data.
+# rdo_clk's gate stays shut in test mode, so that port holds low here.
 # max 14.8 = 10 + 1.05 * 4.12 (output pad, rise, slow) + 1.05 * 0.45 (clk_core pad, rise, slow)
 set_output_delay -clock clk_core -max 14.8 [all_outputs]
 # min 1.5 = 0 + 0.95 * 1.45 (output pad, fall, fast) + 0.95 * 0.18 (clk_core pad, rise, fast)

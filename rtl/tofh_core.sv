@@ -213,7 +213,7 @@ module tofh_core #(
     tofh_readout u_readout (
         .clk          (clk_core),
         .rst_n        (core_rst_n),
-        .scan_en      (scan_en),
+        .test_mode    (test_mode),
         .start        (start_readout),
         .busy         (readout_busy),
         .done         (readout_done),

@@ -6,7 +6,7 @@
 module tofh_readout (
     input  logic             clk,
     input  logic             rst_n,
-    input  logic             scan_en,
+    input  logic             test_mode,
     input  logic             start,
     output logic             busy,
     output logic             done,
@@ -180,7 +180,7 @@ module tofh_readout (
     tofh_readout_output u_output (
         .clk        (clk),
         .rst_n      (rst_n),
-        .scan_en    (scan_en),
+        .test_mode  (test_mode),
         .word_valid (word_valid),
         .word_data  (word_data),
         .rdo_clk    (rdo_clk),

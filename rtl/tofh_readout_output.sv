@@ -11,7 +11,7 @@ module tofh_readout_output #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        scan_en,
+    input  logic        test_mode,
     input  logic        word_valid,
     input  logic [15:0] word_data,
     output logic        rdo_clk,
@@ -30,12 +30,16 @@ module tofh_readout_output #(
         end
     end
 
+    // Unlike the register clock gates, this one stays shut in test mode, so
+    // rdo_clk holds still during scan. It would otherwise rise half a shift
+    // cycle late, after clk_core's falling edge, against the scan outputs'
+    // strobe.
     tofh_clock_forward #(
         .DELAY_STAGES (CLOCK_DELAY_STAGES)
     ) u_rdo_clock (
         .clk         (clk),
-        .enable      (clock_enable),
-        .test_enable (scan_en),
+        .enable      (clock_enable && !test_mode),
+        .test_enable (1'b0),
         .clk_out     (rdo_clk)
     );
 
