@@ -3,6 +3,8 @@
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 PNR ?= laypnr
+# Layout steps that need the place-and-route tool's own commands
+PNR_HOOKS ?= tools/pnr_hooks.tcl
 
 CORE_RTL := $(filter-out rtl/tofh_chip.sv,$(wildcard rtl/*.sv))
 CORE_SDC := constraints/tofh_core.func.sdc
@@ -55,3 +57,27 @@ $(CORE_EQCHECK)/passed: $(CORE_SYNTH)/tofh_core.v $(CORE_EQCHECK)/ref.v $(CORE_E
 	cd "$$(realpath $(CORE_BUILD))" && $(EQCHECK) --config eqcheck/job.yaml > eqcheck/eqcheck.out 2>&1; \
 	    status=$$?; grep Verdict eqcheck/eqcheck.out; exit $$status
 	touch $@
+
+# Synthesis of tofh_chip
+# The chip holds pads and the core, which stays a black box here. The
+# netlist is written again only when the stamp of its inputs and of the
+# synthesis tool changes.
+CHIP_BUILD ?= build/tofh_chip
+CHIP_SYNTH = $(CHIP_BUILD)/synth
+CHIP_SYNTH_SDC := constraints/tofh_chip.func.sdc
+CHIP_NETLIST = $(CHIP_SYNTH)/tofh_chip.v
+CHIP_SYNTH_INPUTS := tools/synth_chip.tcl rtl/tofh_chip.sv rtl/tofh_core.sv $(CHIP_SYNTH_SDC)
+
+.PHONY: chip-synth chip-synth-stamp
+
+chip-synth: $(CHIP_NETLIST)
+
+$(CHIP_SYNTH)/inputs.sha: chip-synth-stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(CHIP_SYNTH_INPUTS); $(GATESYN) --version; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CHIP_NETLIST): $(CHIP_SYNTH)/inputs.sha
+	$(GATESYN) tools/synth_chip.tcl $(CHIP_SYNTH) $(CHIP_SYNTH_SDC) rtl/tofh_chip.sv rtl/tofh_core.sv \
+	    2> $(CHIP_SYNTH)/synth.log || { tail -20 $(CHIP_SYNTH)/synth.log; exit 1; }
+	grep -E '\[(FLOW-040|PROOF-001)\]' $(CHIP_SYNTH)/synth.log
