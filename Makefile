@@ -15,8 +15,13 @@ CORE_NETLIST := $(CORE_SYNTH)/tofh_core.v
 CORE_CONSTRAINTS := $(CORE_SDC) constraints/tofh_core.common.sdc
 CORE_FLOW := flow/tofh_core
 CORE_SETUP := $(CORE_FLOW)/setup.tcl $(CORE_FLOW)/settings.tcl flow/common/kit.tcl flow/common/stage.tcl
+CORE_SHIFT_SDC := constraints/tofh_core.shift.sdc
+CORE_MODE_CONSTRAINTS := $(CORE_CONSTRAINTS) $(CORE_SHIFT_SDC)
+EXTRACTION_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+PYTHON_EXE ?= python3
 
 .PHONY: floorplan pdn place picture check-floorplan check-floorplan-bad early FORCE
+.PHONY: cts route final views clock-report clock-report-bad
 
 # Layout stages
 # Each stage reads the database of the one before. Its stamp holds the
@@ -30,9 +35,12 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# Arguments: the stage's script, its folder if named otherwise, a suffix of
+# the log, and variables of its own.
 define run_stage
 	FLOW_BUILD=$(CORE_BUILD) FLOW_NETLIST=$(CORE_NETLIST) FLOW_SDC=$(CORE_SDC) \
-	    $(PNR) -exit -no_init $(CORE_FLOW)/$(1).tcl 2>&1 | tee $(CORE_BUILD)/$(1)/$(1).log
+	    FLOW_SHIFT_SDC=$(CORE_SHIFT_SDC) FLOW_RULES=$(EXTRACTION_RULES) FLOW_HOOKS=$(PNR_HOOKS) $(4) \
+	    $(PNR) -exit -no_init $(CORE_FLOW)/$(1).tcl 2>&1 | tee $(CORE_BUILD)/$(or $(2),$(1))/$(1)$(3).log
 endef
 
 floorplan: $(CORE_BUILD)/floorplan/floorplan.odb
@@ -59,6 +67,104 @@ $(CORE_BUILD)/place/inputs.sha: $(CORE_BUILD)/pdn/pdn.odb $(CORE_FLOW)/place.tcl
 
 $(CORE_BUILD)/place/placed.odb $(CORE_BUILD)/place/placed.def &: $(CORE_BUILD)/place/inputs.sha
 	$(call run_stage,place)
+
+# Clock trees and repair
+cts: $(CORE_BUILD)/cts/cts.odb
+
+$(CORE_BUILD)/cts/inputs.sha: $(CORE_BUILD)/place/placed.odb $(CORE_FLOW)/clock.tcl \
+    $(CORE_MODE_CONSTRAINTS) $(CORE_SETUP) $(PNR_HOOKS) FORCE
+	$(content_stamp)
+
+$(CORE_BUILD)/cts/cts.odb $(CORE_BUILD)/cts/cts.def &: $(CORE_BUILD)/cts/inputs.sha
+	$(call run_stage,clock,cts)
+
+# Routing
+route: $(CORE_BUILD)/route/route.odb
+
+$(CORE_BUILD)/route/inputs.sha: $(CORE_BUILD)/cts/cts.odb $(CORE_FLOW)/route.tcl \
+    $(CORE_MODE_CONSTRAINTS) $(CORE_SETUP) $(PNR_HOOKS) FORCE
+	$(content_stamp)
+
+$(CORE_BUILD)/route/route.odb $(CORE_BUILD)/route/route.def &: $(CORE_BUILD)/route/inputs.sha
+	$(call run_stage,route)
+
+# Fill, netlist, DEF and GDS
+CORE_FINAL := $(CORE_BUILD)/final
+KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+KIT_SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CORE_SRAMS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+CORE_LEFS := $(KIT_CELLS)/lef/sg13g2_tech.lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef \
+    $(foreach sram,$(CORE_SRAMS),$(KIT_SRAMS)/lef/$(sram).lef)
+CORE_CELL_GDS := $(KIT_CELLS)/gds/sg13g2_stdcell.gds $(foreach sram,$(CORE_SRAMS),$(KIT_SRAMS)/gds/$(sram).gds)
+KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+final: $(CORE_FINAL)/tofh_core.gds
+
+$(CORE_FINAL)/inputs.sha: $(CORE_BUILD)/route/route.odb $(CORE_FLOW)/finish.tcl $(CORE_SETUP) $(PNR_HOOKS) FORCE
+	$(content_stamp)
+
+$(CORE_FINAL)/tofh_core.odb $(CORE_FINAL)/tofh_core.def $(CORE_FINAL)/tofh_core.v &: $(CORE_FINAL)/inputs.sha
+	$(call run_stage,finish,final)
+
+$(CORE_FINAL)/gds_inputs.sha: $(CORE_FINAL)/tofh_core.def flow/common/gds.py FORCE
+	$(content_stamp)
+
+$(CORE_FINAL)/tofh_core.gds: $(CORE_FINAL)/gds_inputs.sha
+	$(PYTHON_EXE) flow/common/gds.py --def $(CORE_FINAL)/tofh_core.def --top tofh_core \
+	    $(addprefix --lef ,$(CORE_LEFS)) $(addprefix --gds ,$(CORE_CELL_GDS)) --map $(KIT_LAYER_MAP) \
+	    --output $@ 2>&1 | tee $(CORE_FINAL)/gds.log
+
+# Views for the chip
+# One session for each mode and corner, and one for the abstract
+CORE_VIEWS_DIR := $(CORE_BUILD)/views
+CORE_VIEWS := $(foreach view,func_slow func_fast shift_slow shift_fast,$(CORE_VIEWS_DIR)/tofh_core_$(view).lib) \
+    $(CORE_VIEWS_DIR)/tofh_core.lef
+
+views: $(CORE_VIEWS)
+
+$(CORE_VIEWS_DIR)/inputs.sha: $(CORE_FINAL)/tofh_core.odb $(CORE_FLOW)/views.tcl \
+    $(CORE_MODE_CONSTRAINTS) $(CORE_SETUP) $(PNR_HOOKS) FORCE
+	$(content_stamp)
+
+$(CORE_VIEWS_DIR)/tofh_core_%.lib: $(CORE_VIEWS_DIR)/inputs.sha
+	$(call run_stage,views,views,_$*,FLOW_VIEW=$*)
+
+$(CORE_VIEWS_DIR)/tofh_core.lef: $(CORE_VIEWS_DIR)/inputs.sha
+	$(call run_stage,views,views,_abstract,FLOW_VIEW=abstract)
+
+# Clock report
+# Insertion delay and skew of clk_core per sink group on the finished
+# layout, with extracted wires, at both corners.
+CORE_REPORTS := $(CORE_BUILD)/reports
+CLOCK_WORK := $(CORE_REPORTS)/clock
+CLOCK_ARRIVALS := $(CLOCK_WORK)/arrivals_slow.tsv $(CLOCK_WORK)/arrivals_fast.tsv
+
+clock-report: $(CORE_REPORTS)/clock_report.passed
+
+$(CORE_REPORTS)/clock_inputs.sha: $(CORE_FINAL)/tofh_core.odb scripts/clock_arrivals.tcl scripts/clock_report.py \
+    $(CORE_CONSTRAINTS) $(CORE_SETUP) $(PNR_HOOKS) FORCE
+	$(content_stamp)
+
+$(CLOCK_ARRIVALS) &: $(CORE_REPORTS)/clock_inputs.sha
+	FLOW_HOOKS=$(PNR_HOOKS) python3 scripts/clock_report.py --arrivals-only --timer "$(PNR)" \
+	    --database $(CORE_FINAL)/tofh_core.odb --constraints $(CORE_SDC) \
+	    --parasitics extraction --rules $(EXTRACTION_RULES) --work $(CLOCK_WORK)
+
+$(CORE_REPORTS)/clock_report.passed: $(CLOCK_ARRIVALS)
+	rm -f $@
+	python3 scripts/clock_report.py --work $(CLOCK_WORK) --output $(CORE_REPORTS)/clock_report.txt
+	touch $@
+
+# The report must fail on a skew limit that no tree meets.
+clock-report-bad: $(CLOCK_ARRIVALS)
+	@mkdir -p $(CORE_BUILD)/checks
+	@python3 scripts/clock_report.py --work $(CLOCK_WORK) --max-skew 0.1 \
+	    --output $(CORE_BUILD)/checks/clock_report_skew_0.1.txt > /dev/null; status=$$?; \
+	grep '^FAIL' $(CORE_BUILD)/checks/clock_report_skew_0.1.txt; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL .*skew .* over 0.10 ns' $(CORE_BUILD)/checks/clock_report_skew_0.1.txt; then \
+	    echo "clock-report-bad: the report passed a skew limit of 0.1 ns"; exit 1; \
+	fi; \
+	echo "clock-report-bad: the report failed the skew limit of 0.1 ns"
 
 FORCE:
 
@@ -88,3 +194,93 @@ check-floorplan-bad:
 # Constraints and taps on the placed core
 early: $(CORE_BUILD)/place/placed.def
 	signoff run signoff/tofh_core.toml --early $<
+
+# Chip
+# The pad ring, the chip's power ring and straps, the routes from the pads
+# to the core, and the GDS with seal ring and fill. The core enters as the
+# abstract and the layout that its own stages leave. Each stage keeps a
+# stamp of its inputs as the core's stages do.
+CHIP_FLOW := flow/tofh_chip
+CHIP_SETUP := $(CHIP_FLOW)/setup.tcl $(CHIP_FLOW)/settings.tcl flow/common/kit.tcl flow/common/stage.tcl
+CHIP_CORE_LEF ?= $(CORE_BUILD)/views/tofh_core.lef
+CHIP_CORE_GDS ?= $(CORE_FINAL)/tofh_core.gds
+CHIP_FINAL := $(CHIP_BUILD)/final
+
+.PHONY: chip-floorplan chip-pdn chip-route chip-final pad-list
+
+define run_chip_stage
+	FLOW_BUILD=$(CHIP_BUILD) FLOW_NETLIST=$(CHIP_NETLIST) CORE_LEF=$(CHIP_CORE_LEF) FLOW_HOOKS=$(PNR_HOOKS) \
+	    $(PNR) -exit -no_init $(CHIP_FLOW)/$(1).tcl 2>&1 | tee $(CHIP_BUILD)/$(2)/$(1).log
+endef
+
+chip-floorplan: $(CHIP_BUILD)/floorplan/floorplan.odb
+chip-pdn: $(CHIP_BUILD)/pdn/pdn.odb
+chip-route: $(CHIP_BUILD)/route/route.odb
+chip-final: $(CHIP_FINAL)/tofh_chip.gds
+
+$(CHIP_BUILD)/floorplan/inputs.sha: $(CHIP_NETLIST) $(CHIP_CORE_LEF) $(CHIP_FLOW)/floorplan.tcl $(CHIP_SETUP) FORCE
+	$(content_stamp)
+
+$(CHIP_BUILD)/floorplan/floorplan.odb $(CHIP_BUILD)/floorplan/floorplan.def &: $(CHIP_BUILD)/floorplan/inputs.sha
+	$(call run_chip_stage,floorplan,floorplan)
+
+$(CHIP_BUILD)/pdn/inputs.sha: $(CHIP_BUILD)/floorplan/floorplan.odb $(CHIP_FLOW)/pdn.tcl $(CHIP_SETUP) FORCE
+	$(content_stamp)
+
+$(CHIP_BUILD)/pdn/pdn.odb $(CHIP_BUILD)/pdn/pdn.def &: $(CHIP_BUILD)/pdn/inputs.sha
+	$(call run_chip_stage,pdn,pdn)
+
+$(CHIP_BUILD)/route/inputs.sha: $(CHIP_BUILD)/pdn/pdn.odb $(CHIP_FLOW)/route.tcl $(CHIP_SETUP) $(PNR_HOOKS) FORCE
+	$(content_stamp)
+
+$(CHIP_BUILD)/route/route.odb $(CHIP_BUILD)/route/route.def &: $(CHIP_BUILD)/route/inputs.sha
+	$(call run_chip_stage,route,route)
+
+$(CHIP_FINAL)/inputs.sha: $(CHIP_BUILD)/route/route.odb $(CHIP_FLOW)/finish.tcl $(CHIP_SETUP) $(PNR_HOOKS) FORCE
+	$(content_stamp)
+
+$(CHIP_FINAL)/tofh_chip.odb $(CHIP_FINAL)/tofh_chip.def $(CHIP_FINAL)/tofh_chip.v &: $(CHIP_FINAL)/inputs.sha
+	$(call run_chip_stage,finish,final)
+
+$(CHIP_FINAL)/gds_inputs.sha: $(CHIP_FINAL)/tofh_chip.def $(CHIP_CORE_LEF) $(CHIP_CORE_GDS) \
+    $(CHIP_FLOW)/sealring_fill.py FORCE
+	$(content_stamp)
+
+$(CHIP_FINAL)/tofh_chip.gds: $(CHIP_FINAL)/gds_inputs.sha
+	$(PYTHON_EXE) $(CHIP_FLOW)/sealring_fill.py --def $(CHIP_FINAL)/tofh_chip.def \
+	    --core-lef $(CHIP_CORE_LEF) --core-gds $(CHIP_CORE_GDS) --output $@ 2>&1 | tee $(CHIP_FINAL)/gds.log
+
+# Pad list for the hand-off, from the pad ring settings, the chip RTL and
+# constraints, and the bond pads of the chip's floorplan
+pad-list: doc/pad_list.rst
+
+doc/pad_list.rst: scripts/pad_list.py $(CHIP_FLOW)/settings.tcl rtl/tofh_chip.sv \
+    constraints/tofh_chip.func.sdc constraints/tofh_chip.shift.sdc $(CHIP_BUILD)/floorplan/floorplan.def
+	python3 scripts/pad_list.py --def $(CHIP_BUILD)/floorplan/floorplan.def --output $@
+
+# Continuous integration
+# The specification's function checks on both levels, the core's flow
+# through placement with its floorplan check, the equivalence of that
+# flow's netlist with the RTL, and the early sign-off of both levels.
+CI_OUT := build/ci
+
+.PHONY: ci ci-model ci-function ci-early
+
+ci: ci-model ci-function place check-floorplan check-floorplan-bad eqcheck ci-early
+	@echo "ci: every check passed"
+
+ci-model:
+	python3 -m pytest -q model/
+	python3 model/check_bank_spread.py
+	@mkdir -p $(CI_OUT)
+	@if python3 model/check_bank_spread.py --hash plain > $(CI_OUT)/plain_hash.txt 2>&1; then \
+	    echo "ci-model: the spread check accepted the plain hash"; exit 1; fi
+	@echo "ci-model: the spread check rejects the plain hash"
+
+ci-function:
+	signoff run signoff/tofh_core.toml --only lock,design,bench,mutants --out $(CI_OUT)/core_function
+	signoff run signoff/tofh_chip.toml --only lock,design,bench --out $(CI_OUT)/chip_function
+
+ci-early: place chip-synth
+	signoff run signoff/tofh_core.toml --early $(CORE_BUILD)/place/placed.def --out $(CI_OUT)/core_early
+	signoff run signoff/tofh_chip.toml --early $(CHIP_NETLIST) --out $(CI_OUT)/chip_early

@@ -9,14 +9,35 @@ proc read_kit_views {sram_masters} {
     }
 }
 
-proc read_kit_timing {sram_masters} {
+# Liberty files of one corner, cells first
+proc kit_liberty_files {corner sram_masters} {
     set ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-    define_corners slow fast
-    read_liberty -corner slow $ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-    read_liberty -corner fast $ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    set conditions {
+        slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+        fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+    }
+    lassign [dict get $conditions $corner] cell_library sram_condition
+    set files [list $ref/sg13g2_stdcell/lib/$cell_library.lib]
     foreach master $sram_masters {
-        read_liberty -corner slow $ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
-        read_liberty -corner fast $ref/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+        lappend files $ref/sg13g2_sram/lib/${master}_$sram_condition.lib
+    }
+    return $files
+}
+
+proc read_kit_timing {sram_masters} {
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach file [kit_liberty_files $corner $sram_masters] {
+            read_liberty -corner $corner $file
+        }
+    }
+}
+
+# A session of one corner, as the sign-off times a generated clock and as
+# each timing view must be written
+proc read_kit_corner {corner sram_masters} {
+    foreach file [kit_liberty_files $corner $sram_masters] {
+        read_liberty $file
     }
 }
 

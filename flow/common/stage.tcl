@@ -31,13 +31,24 @@ proc capture {script} {
 }
 
 # An object that a constraint names but that the netlist lacks comes out
-# of the timer only as a warning, so every warning here stops the flow.
-proc read_constraints {path} {
+# of the timer only as a warning, so every warning here stops the flow,
+# except the notices that the router's hooks list in flow_timer_notices.
+proc read_constraints {path {mode ""}} {
     if {![file exists $path]} {
         stop_flow "constraints $path not found"
     }
-    set output [capture [list read_sdc $path]]
-    set warnings [regexp -all -inline -line {^.*\[(?:WARNING|ERROR) STA-\d+\].*$} $output]
+    if {$mode eq ""} {
+        set output [capture [list read_sdc $path]]
+    } else {
+        set output [capture [list read_sdc -mode $mode $path]]
+    }
+    set notices [expr {[info exists ::flow_timer_notices] ? $::flow_timer_notices : {}}]
+    set warnings {}
+    foreach line [regexp -all -inline -line {^.*\[(?:WARNING|ERROR) STA-\d+\].*$} $output] {
+        if {![regexp {(STA-\d+)\]} $line -> message] || $message ni $notices} {
+            lappend warnings $line
+        }
+    }
     if {[llength $warnings]} {
         stop_flow "constraints that match nothing or fail:\n[join $warnings \n]"
     }
@@ -134,4 +145,97 @@ proc check_supplies {} {
         }
     }
     puts "supplies connected"
+}
+
+# Both modes in one session: func with the slow and fast corners that
+# read_kit_timing made, shift with two scenes of its own. The second read of
+# the functional constraints after the tree replaces the first.
+proc read_timing_modes {func_constraints shift_constraints sram_masters} {
+    set ::clock_tree_built 1
+    read_constraints $func_constraints func
+    set_propagated_clock [all_clocks]
+    read_constraints $shift_constraints shift
+    if {[lsearch -exact [lmap scene [get_scenes] {get_name $scene}] shift_slow] < 0} {
+        define_scene shift_slow -mode shift -liberty [kit_liberty_files slow $sram_masters]
+        define_scene shift_fast -mode shift -liberty [kit_liberty_files fast $sram_masters]
+    }
+    set_mode shift
+    set_propagated_clock [all_clocks]
+    set_mode func
+}
+
+# Steps that need the router's own commands come from the tools folder,
+# which make names in FLOW_HOOKS.
+proc source_flow_hooks {} {
+    if {![info exists ::env(FLOW_HOOKS)]} {
+        stop_flow "FLOW_HOOKS is not set; run the stages through make"
+    }
+    uplevel #0 [list source $::env(FLOW_HOOKS)]
+}
+
+# Worst and total slack of every scene into the log, and its worst paths
+# into a folder
+proc report_scene_timing {report_dir label} {
+    file mkdir $report_dir
+    foreach scene [lmap scene [get_scenes] {get_name $scene}] {
+        set setup_wns [sta::worst_slack -scene $scene -max]
+        set setup_tns [sta::total_negative_slack -scene $scene -max]
+        set hold_wns [sta::worst_slack -scene $scene -min]
+        set hold_tns [sta::total_negative_slack -scene $scene -min]
+        puts [format "%s %-10s setup WNS %7.3f TNS %9.3f   hold WNS %7.3f TNS %9.3f ns" \
+            $label $scene $setup_wns $setup_tns $hold_wns $hold_tns]
+        report_checks -path_delay max -scenes $scene -group_path_count 10 -format summary \
+            > $report_dir/${scene}_setup.rpt
+        report_checks -path_delay max -scenes $scene -group_path_count 2 -fields {slew capacitance fanout} \
+            >> $report_dir/${scene}_setup.rpt
+        report_checks -path_delay min -scenes $scene -group_path_count 10 -format summary \
+            > $report_dir/${scene}_hold.rpt
+        report_checks -path_delay min -scenes $scene -group_path_count 2 -fields {slew capacitance fanout} \
+            >> $report_dir/${scene}_hold.rpt
+    }
+}
+
+# The forwarded clock's port leaves half a cycle after the clk_core edge,
+# through the inverter, the gate and the delay cells, and its bound against
+# clk_core's next rising edge can't be met in either mode. A repair would
+# only spoil the readout window by speeding up the inverter and the gate,
+# so the port is cut from this session's timing, and the window is checked
+# in the clock report, one corner at a time.
+proc keep_port_out_of_repair {port} {
+    foreach mode {shift func} {
+        set_mode $mode
+        set_false_path -to [get_ports $port]
+    }
+}
+
+# Area of the hold buffers (named hold* by the repair) against all standard
+# cells without fill, into the log and a file
+proc report_hold_buffers {path limit_pct} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set cell_area 0.0
+    set hold_area 0.0
+    set hold_count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
+            continue
+        }
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        set cell_area [expr {$cell_area + $area}]
+        if {[string match hold* [$inst getName]]} {
+            set hold_area [expr {$hold_area + $area}]
+            incr hold_count
+        }
+    }
+    set share [expr {100.0 * $hold_area / $cell_area}]
+    puts [format "hold buffers: %d cells, %.0f um2, %.2f%% of %.0f um2 of cells (limit %s%%)" \
+        $hold_count $hold_area $share $cell_area $limit_pct]
+    file mkdir [file dirname $path]
+    set channel [open $path w]
+    puts $channel [format "hold_buffers %d\nhold_buffer_area_um2 %.1f\ncell_area_um2 %.1f\nhold_buffer_share_pct %.3f" \
+        $hold_count $hold_area $cell_area $share]
+    close $channel
+    if {$share > $limit_pct} {
+        puts [format "hold buffers take %.2f%% of the cell area, over the specification's %s%%" $share $limit_pct]
+    }
 }

@@ -54,3 +54,31 @@ set setup_wns_target -0.5
 # scan
 set scan_chain_count 8
 set scan_chain_spread 0.1
+
+# clock tree
+set late_stage_thread_count 8
+set clock_leaf_fanout 8
+# The tree's own skew. The specification allows 0.6 ns in all, routing and
+# the SRAM latency included.
+set clock_tree_max_skew 0.25
+# Internal clock latency of the SRAMs at the slow corner, from the plan
+set sram_clock_latency 0.85
+set readout_leaf_registers u_readout.u_output.rdo_*
+set readout_clock_head u_readout.u_output.u_rdo_clock.u_invert
+set readout_root_buffer sg13g2_buf_8
+set readout_leaf_buffer sg13g2_buf_4
+set readout_leaf_count 3
+# Hold into the SRAMs needs 0.1 ns. The specification keeps the hold
+# buffers under 8% of the cell area.
+set hold_margin 0.1
+set hold_area_limit 8
+
+# routing
+set clock_layer_min Metal3
+set clock_layer_max Metal5
+set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 30
+
+# finishing
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,71 @@
+# tofh_core global and detailed routing with antenna repair
+
+source [file join [file dirname [info script]] setup.tcl]
+begin_stage route
+set_thread_count $late_stage_thread_count
+source_flow_hooks
+
+read_kit_timing $sram_masters
+read_db $build_dir/cts/cts.odb
+read_timing_modes $constraints $::env(FLOW_SHIFT_SDC) $sram_masters
+keep_port_out_of_repair rdo_clk
+set_dont_use $dont_use_cells
+set_kit_parasitics
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
+set report_dir $build_dir/route/reports
+file mkdir $report_dir
+
+# Capacity
+# Metal2 carries most pin access, so it gives up the most.
+foreach {layer adjustment} $global_route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The three readout leaves are routed to one length.
+match_net_lengths [get_nets readout_clock_leaf_*] 10
+
+# Global route
+# An overflow stops the stage here, ahead of the detailed route.
+set route_start [clock seconds]
+if {[catch {global_route -congestion_report_file $report_dir/congestion.rpt -verbose} message]} {
+    stop_flow "global route overflows ($message), see $report_dir/congestion.rpt"
+}
+puts "global route took [expr {[clock seconds] - $route_start}] s"
+estimate_parasitics -global_routing
+report_scene_timing $report_dir/global_route "global route:"
+
+# Repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_area_limit
+detailed_placement
+check_legal_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_scene_timing $report_dir/global_route_repaired "global route, repaired:"
+
+# Antennas
+# Diodes where a jumper can't serve, before the detailed route
+repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+connect_supplies
+check_legal_placement
+puts "antenna violations on the global routes: [check_antennas]"
+
+# Detailed route
+set route_start [clock seconds]
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+puts "detailed route took [expr {[clock seconds] - $route_start}] s"
+
+# Repair on extracted wires
+# The hold margin melts from 0.1 to about 0.03 ns at the SRAM inputs once
+# the wires are extracted, so hold is repaired again on them.
+set route_start [clock seconds]
+repair_extracted_timing $hold_margin $::env(FLOW_RULES)
+puts "repair on extracted wires took [expr {[clock seconds] - $route_start}] s"
+report_scene_timing $report_dir/extracted "detailed route, extracted:"
+set antenna_count [check_antennas -report_file $report_dir/antenna.rpt]
+puts "antenna violations after the detailed route: $antenna_count"
+report_hold_buffers $report_dir/hold_buffers.txt $hold_area_limit
+
+end_stage $build_dir/route route

@@ -1,0 +1,48 @@
+# tofh_core views for the chip: the LEF abstract, or the timing model of one mode and corner
+
+source [file join [file dirname [info script]] setup.tcl]
+set view $::env(FLOW_VIEW)
+begin_stage "views $view"
+set_thread_count $late_stage_thread_count
+source_flow_hooks
+set views_dir $build_dir/views
+file mkdir $views_dir
+
+if {$view eq "abstract"} {
+    read_db $build_dir/final/tofh_core.odb
+    write_abstract_lef $views_dir/tofh_core.lef
+    puts "stage views $view done"
+    exit
+}
+
+# One corner per session, because with several loaded every model takes the
+# slow corner's clock-to-output.
+lassign [split $view _] mode corner
+read_kit_corner $corner $sram_masters
+read_db $build_dir/final/tofh_core.odb
+
+# Constraints without set_driving_cell
+# The model would count the driving cell of the clock ports into every arc,
+# and the chip puts its own pads there. The copies keep their folder
+# together, since the mode's file sources the common one beside it.
+set sdc_dir $views_dir/constraints
+file mkdir $sdc_dir
+set sources [list [dict get [list func $constraints shift $::env(FLOW_SHIFT_SDC)] $mode]]
+lappend sources [file join [file dirname [lindex $sources 0]] tofh_core.common.sdc]
+foreach source $sources {
+    set input [open $source]
+    set lines [split [read $input] \n]
+    close $input
+    set output [open $sdc_dir/[file tail $source] w]
+    puts -nonewline $output [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
+    close $output
+}
+set ::clock_tree_built 1
+read_constraints $sdc_dir/[file tail [lindex $sources 0]]
+set_propagated_clock [all_clocks]
+
+set_kit_parasitics
+extract_for_timing $::env(FLOW_RULES)
+write_timing_model -library_name tofh_core_$view -cell_name tofh_core $views_dir/tofh_core_$view.lib
+
+puts "stage views $view done"
