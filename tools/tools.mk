@@ -21,7 +21,7 @@ CORE_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib \
             $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence
 
 # Synthesis
 synth: $(CORE_SYNTH)/tofh_core.v
@@ -39,7 +39,7 @@ $(CORE_SYNTH)/tofh_core.v: tools/synth.tcl $(CORE_RTL) $(CORE_SDC) constraints/t
 # Equivalence of the netlist with the RTL
 # eqcheck refuses paths through links and inputs in its working folder, so it
 # runs in the real build folder with every input one folder below.
-eqcheck: $(CORE_EQCHECK)/passed
+equivalence: $(CORE_EQCHECK)/passed
 
 $(CORE_EQCHECK)/ref.v: $(CORE_RTL)
 	mkdir -p $(CORE_EQCHECK)
