@@ -266,7 +266,7 @@ CI_OUT := build/ci
 
 .PHONY: ci ci-model ci-function ci-early
 
-ci: ci-model ci-function place check-floorplan check-floorplan-bad eqcheck ci-early
+ci: ci-model ci-function place check-floorplan check-floorplan-bad equivalence ci-early
 	@echo "ci: every check passed"
 
 ci-model:

@@ -13,7 +13,7 @@ namespace eval scan {
     variable tree_prefix scan_enable_tree
 }
 
-# Helpers
+# Shared procedures
 
 proc scan::is_scan_master {name} {
     variable scan_masters
