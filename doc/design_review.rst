@@ -149,3 +149,14 @@ that exercises the case.
      - After ``rst_n`` the core ignores SPI requests until it has seen
        ``spi_cs_n`` high; such a frame has no effect.
      - bench run ``test=spi``
+   * - DR-20
+     - Found by timing the first netlist: a delay cell is 2.3 times slower
+       at slow than at fast, so no chain between the readout registers and
+       their pads meets fast hold and slow setup together (six cells miss
+       hold by 0.25 ns, seven miss setup by 0.23 ns).
+     - high
+     - ``rdo_clk`` is ``clk_core`` inverted, gated and delayed by five
+       delay cells, so the data launch half a cycle before it rises; the
+       registers drive their ports directly.
+     - ``runs/r1_readout_window.rst``; output timing of ``rdo_*`` at both
+       corners

@@ -313,12 +313,21 @@ Readout window
 ``rdo_data`` must change between 1.0 and 5.0 ns after the ``rdo_clk``
 edge at the pins. Data and clock leave through the same pad type with the
 same 10 pF load, which takes 3.9 to 4.1 ns at slow and 1.4 to 1.8 ns at
-fast. The rise and fall of these pads differ by up to 0.36 ns at fast, so
-the data path from the shared clock leaf must trail the ``rdo_clk`` path
-by at least about 1.65 ns at fast and by at most about 4.1 ns at slow.
-The 17 output registers and the ``rdo_clk`` gate share one leaf beside
-the east pads, and the offset is made by delay cells between each
-register and its output.
+fast, and whose rise and fall differ by up to 0.36 ns at fast. The 17
+output registers and the ``rdo_clk`` driver share one clock leaf beside
+the east pins.
+
+The registers launch on the rising edge of ``clk_core``, and ``rdo_clk``
+is ``clk_core`` inverted, gated and delayed by five delay cells, so it
+rises half a cycle plus the clock path's delay ``c`` after the launch. The
+data therefore change ``5 + q - c`` ns after the previous ``rdo_clk``
+edge, with ``q`` the registers' clock-to-output. Setup at the pins needs
+``c - q`` at least about 0.7 ns at every corner, which binds at fast, and
+hold needs ``c - q`` at most about 3.3 ns, which binds at slow. Five
+delay cells give ``c`` of about 1.3 ns at fast and 3.1 ns at slow. A delay
+in the data path instead cannot meet both corners, because the delay
+cells are 2.3 times slower at slow than at fast (see the design review,
+DR-20).
 
 Test
 ----

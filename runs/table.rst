@@ -1,0 +1,77 @@
+Run table
+=========
+
+Every run of ``tofh_core`` that decided something. Slack is at the slow
+corner for setup and the fast corner for hold, in ns; area is standard-cell
+area in um2 without fill. A dash means that the stage did not produce the
+figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC markers
+     - cells
+     - area
+     - record
+   * - S1
+     - first RTL, ``COALESCE_ENTRIES`` = 8
+     - synthesis
+     - -1.91 (no wires, no repair)
+     - -70.6
+     - -
+     - -
+     - -
+     - 18,360
+     - 381,873
+     - ``s1_sizing.rst``
+   * - S2
+     - ``COALESCE_ENTRIES`` = 16, readout clock inverted
+     - synthesis
+     - +1.72 (no wires)
+     - 0
+     - -
+     - -
+     - -
+     - 21,847
+     - 470,613
+     - ``s1_sizing.rst``, ``r1_readout_window.rst``
+   * - S3
+     - S2 with the front-end, SPI guard and test-mode readout fixes
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 21,961
+     - 474,470
+     - ``p1_placement.rst``
+   * - P1
+     - S3 (current RTL, 21,961 cells)
+     - detailed placement, ideal clocks
+     - +0.41
+     - 0
+     - -
+     - -
+     - -
+     - 21,961 before scan and repair
+     - 619,331 placed
+     - ``p1_placement.rst``
+   * - T1
+     - S3
+     - routed, fill, GDS, views; sign-off slack and electrical
+     - +0.31 (sign-off, every mode and corner)
+     - 0
+     - +0.11 (sign-off)
+     - 0
+     - 0
+     - 207,159 components with fill
+     - 670,258 without fill
+     - ``t1_first_route.rst``
