@@ -89,7 +89,8 @@
   "model": "model/tofh_model.py",
   "macros": [
     "RM_IHPSG13_2P_1024x32_c2_bm_bist",
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "tofh_core"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
