@@ -1,4 +1,4 @@
-// Chain of delay cells that sets the readout data's offset behind rdo_clk
+// Chain of delay cells, which sets the readout clock's delay behind clk_core
 module tofh_delay_line #(
     parameter int STAGES = 2
 ) (
