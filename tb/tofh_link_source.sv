@@ -7,7 +7,8 @@ module tofh_link_source (
     output logic [31:0] link_data
 );
 
-    // Bit 32 of a slot is link_valid. An idle slot keeps the last data on the pins.
+    // Bit 32 of a slot is link_valid. Idle slots carry random data, which the
+    // receiver must ignore.
     logic [32:0] slots [$];
     real         drive_delay_ns;
     longint      words_driven;
@@ -49,6 +50,9 @@ module tofh_link_source (
         if (slot[32]) begin
             link_data = slot[31:0];
             words_driven++;
+        end
+        else begin
+            link_data = $urandom;
         end
     end
 

@@ -1,9 +1,4 @@
-// Reference model of the chip at its pins, with the link and readout monitors.
-// Every link word that the receiver may take is classified here in link order,
-// as the core will handle it, and its counter and event counter are predicted.
-// Where the interface leaves an outcome free (refusals at a full FIFO, words
-// caught by a link reset, hits near a counter's read-and-clear) the model keeps
-// a lower and an upper bound and settles them from the chip's own counters.
+// Reference model and monitors of the chip's pins
 `timescale 1ns/1ps
 
 module tofh_scoreboard
@@ -17,7 +12,7 @@ module tofh_scoreboard
     input logic [15:0] rdo_data
 );
 
-    // What the receiver does in the three clk_link edges after link_rst_n falls
+    // Receiver mode after link_rst_n falls
     localparam int MODE_RESET_GRACE = 3;
 
     // Word log entries
@@ -34,7 +29,7 @@ module tofh_scoreboard
     int errors;
     int reported;
 
-    // Settings as the flight-time stage sees them
+    // Flight-time stage settings
     logic [14:0] bin_edge [0:31];
     logic [7:0]  x_origin;
     logic [7:0]  y_origin;
@@ -51,24 +46,19 @@ module tofh_scoreboard
     bit          ready;
     bit          readout_busy;
 
-    // Register values seen after the first rst_n
-    logic [31:0] reset_value [0:127];
-    bit          reset_value_known [0:127];
-
     // Link receiver
     int          link_mode;
     int          grace_edges;
-    longint      words_offered;
     longint      words_ignored;
     longint      overflow_words;
     bit          overflow_pending;
     realtime     window_ns;
 
-    // Event counters since rst_n, as bounds
+    // Event counter bounds
     longint      count_min [0:EVENT_COUNTERS-1];
     longint      count_max [0:EVENT_COUNTERS-1];
 
-    // Histogram, cumulative since rst_n
+    // Histogram since rst_n
     longint      accepted_min [0:COUNTERS-1];
     longint      accepted_max [0:COUNTERS-1];
     longint      read_sum [0:COUNTERS-1];
@@ -77,7 +67,7 @@ module tofh_scoreboard
     longint      counter_offset_total;
     longint      bank_accepted [0:7];
 
-    // Word log, for the windows around link resets and readouts
+    // Word log
     realtime     log_time [0:LOG_SIZE-1];
     byte         log_kind [0:LOG_SIZE-1];
     logic [12:0] log_index [0:LOG_SIZE-1];
@@ -94,8 +84,6 @@ module tofh_scoreboard
     int          frame_words;
     logic [15:0] low_half;
     int          frames_done;
-    realtime     frame_start_time;
-    realtime     frame_end_time;
     int          frame_position;
 
     initial begin
@@ -104,26 +92,13 @@ module tofh_scoreboard
         window_ns = 12000.0;
         monitor_enable = 1'b0;
         frames_done = 0;
-        for (int address = 0; address < 128; address++) begin
-            reset_value[address] = 32'd0;
-            reset_value_known[address] = 1'b0;
-        end
+        words_ignored = 0;
         for (int entry = 0; entry < LOG_SIZE; entry++) begin
             log_time[entry] = 0.0;
             log_kind[entry] = 8'd0;
             log_index[entry] = 13'd0;
             log_state[entry] = 8'd0;
         end
-        for (int edge_number = 0; edge_number < 32; edge_number++) begin
-            bin_edge[edge_number] = 15'd0;
-        end
-        region_register = 32'd0;
-        x_origin = 8'd0;
-        y_origin = 8'd0;
-        shift = 3'd0;
-        acquire = 1'b0;
-        irq_enable = 4'd0;
-        counter_index = 13'd0;
         reset_model();
     end
 
@@ -150,7 +125,7 @@ module tofh_scoreboard
         endcase
     endfunction
 
-    // State after rst_n: registers take the values read after the first reset
+    // Model state after rst_n, with every register 0
     function automatic void reset_model();
         trigger_valid = 1'b0;
         trigger_time = 15'd0;
@@ -159,8 +134,6 @@ module tofh_scoreboard
         readout_busy = 1'b0;
         link_mode = MODE_IGNORE;
         grace_edges = 0;
-        words_offered = 0;
-        words_ignored = 0;
         overflow_words = 0;
         overflow_pending = 1'b0;
         ambiguous_pending = 1'b0;
@@ -187,14 +160,12 @@ module tofh_scoreboard
         frame_words = 0;
         frame_position = 0;
         low_half = 16'd0;
-        if (reset_value_known[8'h01]) acquire = reset_value[8'h01][0];
-        if (reset_value_known[8'h04]) irq_enable = reset_value[8'h04][3:0];
-        if (reset_value_known[8'h06]) set_region(reset_value[8'h06]);
-        if (reset_value_known[8'h08]) counter_index = reset_value[8'h08][12:0];
+        acquire = 1'b0;
+        irq_enable = 4'd0;
+        set_region(32'd0);
+        counter_index = 13'd0;
         for (int edge_number = 0; edge_number < 32; edge_number++) begin
-            if (reset_value_known[8'h20 + edge_number]) begin
-                bin_edge[edge_number] = reset_value[8'h20 + edge_number][14:0];
-            end
+            bin_edge[edge_number] = 15'd0;
         end
     endfunction
 
@@ -205,7 +176,7 @@ module tofh_scoreboard
         shift = value[18:16];
     endfunction
 
-    // Binning, superpixel and bank
+    // Binning
 
     function automatic logic [4:0] bin_search(input logic [14:0] tof);
         logic [4:0] bin;
@@ -218,7 +189,7 @@ module tofh_scoreboard
         return bin;
     endfunction
 
-    // Handles a word as the core does, in link order, and updates the trigger
+    // Word handling in link order
     function automatic void classify(input logic [31:0] word, output int kind, output logic [12:0] index);
         logic [14:0] toa;
         logic [14:0] tof;
@@ -257,17 +228,6 @@ module tofh_scoreboard
         sy = 4'(dy >> shift);
         index = {sy, sx, bin_search(tof)};
         kind = HITS_ACCEPTED;
-    endfunction
-
-    // What a word would do now, without changing the trigger
-    function automatic void predict(input logic [31:0] word, output int kind, output logic [12:0] index);
-        logic        saved_valid;
-        logic [14:0] saved_time;
-        saved_valid = trigger_valid;
-        saved_time = trigger_time;
-        classify(word, kind, index);
-        trigger_valid = saved_valid;
-        trigger_time = saved_time;
     endfunction
 
     // Word log
@@ -330,7 +290,7 @@ module tofh_scoreboard
         log_word(kind, index, state);
     endfunction
 
-    // Link monitor: a word is taken on the rising edge where link_valid is 1
+    // Link monitor
     always @(posedge clk_link) begin
         int          kind;
         logic [12:0] index;
@@ -339,19 +299,16 @@ module tofh_scoreboard
                 MODE_TAKE: begin
                     classify(link_data, kind, index);
                     add_word(kind, index, STATE_EXACT);
-                    words_offered++;
                 end
                 MODE_OVERFLOW: begin
                     classify(link_data, kind, index);
                     add_word(kind, index, STATE_OVERFLOW);
-                    words_offered++;
                     overflow_words++;
                     overflow_pending = 1'b1;
                 end
                 MODE_RESET_GRACE: begin
                     classify(link_data, kind, index);
                     add_word(kind, index, STATE_AMBIGUOUS);
-                    words_offered++;
                 end
                 default: begin
                     words_ignored++;
@@ -374,9 +331,9 @@ module tofh_scoreboard
         link_mode = mode;
     endfunction
 
-    // link_rst_n has fallen. Words of the last window may still sit in the FIFO
-    // and words of the next three clk_link edges may be taken; each of them is
-    // either handled or discarded, in link order.
+    // Words of the last window may still be in the FIFO when link_rst_n falls,
+    // and the next three clk_link edges may still take words. Each of them is
+    // handled or discarded, in link order.
     function automatic void link_reset_fall(input realtime window);
         realtime limit;
         longint  position;
@@ -409,8 +366,8 @@ module tofh_scoreboard
         grace_edges = 3;
     endfunction
 
-    // The words of a link reset window that the chip handled are a prefix of
-    // them; the chip's event counters tell how long it is.
+    // The chip handles a prefix of those words, and its event counters give
+    // the length of the prefix.
     function automatic void settle_link_reset(input logic [31:0] chip [0:EVENT_COUNTERS-1]);
         longint extra;
         longint handled [0:EVENT_COUNTERS-1];
@@ -484,7 +441,7 @@ module tofh_scoreboard
         ambiguous_pending = 1'b0;
     endfunction
 
-    // Words sent at a full FIFO: each was either refused or handled as modelled
+    // Settling of FIFO refusals
     function automatic void settle_overflow(input logic [31:0] chip [0:EVENT_COUNTERS-1]);
         longint stored;
         longint refused;
@@ -521,7 +478,7 @@ module tofh_scoreboard
         overflow_pending = 1'b0;
     endfunction
 
-    // Compares the event counters, read while no word is in flight
+    // Event counter check
     function automatic void check_event_counters(input logic [31:0] chip [0:EVENT_COUNTERS-1], input string when);
         if (overflow_pending) begin
             settle_overflow(chip);
@@ -548,7 +505,7 @@ module tofh_scoreboard
         return total;
     endfunction
 
-    // Readout monitor: the host samples rdo_data and rdo_valid on rising edges of rdo_clk
+    // Frame capture on rdo_clk
     always @(posedge rdo_clk) begin
         logic        valid;
         logic [15:0] data;
@@ -578,7 +535,6 @@ module tofh_scoreboard
                     end
                     in_frame = 1'b1;
                     frame_words = 0;
-                    frame_start_time = $realtime;
                 end
                 if ((^data) === 1'bx) begin
                     fail($sformatf("rdo_data is %h in frame word %0d", data, frame_words));
@@ -594,7 +550,6 @@ module tofh_scoreboard
                 if (frame_words == FRAME_WORDS) begin
                     in_frame = 1'b0;
                     frames_done++;
-                    frame_end_time = $realtime;
                     flags[0] = 1'b1;
                     if (frames_expected == 0) begin
                         readout_busy = 1'b0;
@@ -604,8 +559,8 @@ module tofh_scoreboard
         end
     end
 
-    // A counter left the chip. Hits sent more than a window before it must be in
-    // it, hits sent after it can't be, and those in between may fall either way.
+    // Hits sent more than a window before the counter left must be in it, hits
+    // sent after it cannot be, and those in between may fall either way.
     function automatic void counter_read(input logic [12:0] index, input logic [31:0] value);
         longint upper;
         longint lower;
@@ -637,7 +592,7 @@ module tofh_scoreboard
         end
     endfunction
 
-    // COUNTER_LOAD while the counter's content is exactly known
+    // Counter load
     function automatic void load_counter(input logic [12:0] index, input logic [31:0] value);
         longint content;
         content = accepted_min[index] - read_sum[index];
@@ -666,10 +621,6 @@ module tofh_scoreboard
             if (accepted_min[index] != accepted_max[index]) return 1'b0;
         end
         return 1'b1;
-    endfunction
-
-    function automatic longint counter_content(input logic [12:0] index);
-        return accepted_min[index] - read_sum[index];
     endfunction
 
     // Register model
@@ -724,7 +675,7 @@ module tofh_scoreboard
         endcase
     endfunction
 
-    // Expected value of a configuration register; returns 0 for the others
+    // Expected register values
     function automatic bit expected_register(input logic [6:0] address, output logic [31:0] value);
         value = 32'd0;
         case (address)

@@ -13,10 +13,10 @@ module tofh_spi_host (
     int  errors;
     bit  check_miso;
 
-    // Raised on edge 40 of a write frame, where the write is handed to the core
+    // Edge 40 of a write frame
     event write_edge;
 
-    // miso as sampled on each rising edge of the last frame, edge 1 in element 1
+    // miso sampled per edge
     logic miso_at_edge [0:95];
 
     initial begin
@@ -67,10 +67,17 @@ module tofh_spi_host (
 
     task automatic write(input logic [6:0] address, input logic [31:0] value, input int edges = 40);
         frame(edges, {1'b1, address, value, 56'd0});
+        if (check_miso) begin
+            for (int edge_number = 1; edge_number <= edges; edge_number++) begin
+                if (miso_at_edge[edge_number] !== 1'b0) begin
+                    fail($sformatf("write of 0x%02h: spi_miso is %b on edge %0d", address, miso_at_edge[edge_number], edge_number));
+                end
+            end
+        end
     endtask
 
     task automatic read(input logic [6:0] address, output logic [31:0] value, input int edges = 48);
-        frame(edges, {1'b0, address, 88'd0});
+        frame(edges, {1'b0, address, 88'($urandom) << 56 | 88'($urandom) << 24 | 88'($urandom)});
         value = 32'd0;
         for (int bit_number = 0; bit_number < 32; bit_number++) begin
             value[31 - bit_number] = miso_at_edge[17 + bit_number];

@@ -1,5 +1,4 @@
-// Chip-level testbench of Lugoj-TOFH. Each run (+test=NAME) drives the chip only
-// at its pins and checks it against the scoreboard's model of the interface.
+// Chip-level testbench of Lugoj-TOFH
 `timescale 1ns/1ps
 
 module tofh_tb;
@@ -103,11 +102,11 @@ module tofh_tb;
     int          probes_uncontended;
     logic [14:0] edges [0:31];
     longint      rdo_clk_edges;
+    bit          keep_counter_index;
 
     // Directed values
     int          cut_lengths [6] = '{1, 5, 8, 9, 20, 39};
     logic [6:0]  read_only [10] = '{ID, STATUS, PROBE, 7'h10, 7'h13, 7'h15, 7'h16, SNAP_CYCLES, SNAP_POPS, SNAP_EMPTY};
-    logic [6:0]  reset_checked [6] = '{CONTROL, IRQ_ENABLE, REGION, EDGE_BASE, EDGE_BASE + 7'd17, EDGE_BASE + 7'd31};
     logic [14:0] equal_edge_tofs [10] = '{15'd0, 15'd999, 15'd1000, 15'd1001, 15'd1499, 15'd1500, 15'd4500, 15'h7FFE, 15'h7FFF, 15'd700};
     int          region_x [5] = '{0, 200, 1, 37, 0};
     int          region_y [5] = '{0, 17, 190, 0, 16};
@@ -149,6 +148,7 @@ module tofh_tb;
         max_latency = 0;
         probes_uncontended = 0;
         rdo_clk_edges = 0;
+        keep_counter_index = 1'b0;
         core_period_ns = 10.0;
         link_ratio = 0.995;
         link_period_ns = 9.95;
@@ -207,8 +207,8 @@ module tofh_tb;
         $display("NOTE %0t: %s", $realtime, message);
     endfunction
 
-    // irq is a level timed over two clk_core cycles, so after any change it must
-    // hold for at least two rising edges.
+    // irq is timed over two clk_core cycles, so after a change it must hold for
+    // at least two rising edges.
     always @(posedge clk_core) begin
         if (irq_check_enable) begin
             if (irq !== 1'b0 && irq !== 1'b1) begin
@@ -256,7 +256,7 @@ module tofh_tb;
         void'($urandom(seed));
         window_ns = 1200.0 * core_period_ns;
         sb.window_ns = window_ns;
-        watchdog_ns = 25000.0 * 100.0 * core_period_ns;
+        watchdog_ns = 500000.0 * core_period_ns;
         set_link_ratio(0.995);
         link_phase_ns = real'($urandom_range(999)) / 100.0;
         note($sformatf("run %s, seed %0d, clk_core %0.3f ns, clk_link %0.3f ns", test_name, seed, core_period_ns, link_period_ns));
@@ -280,7 +280,8 @@ module tofh_tb;
     task automatic finish_run();
         int total;
         total = errors + sb.errors + spi.errors;
-        note($sformatf("run %s: %0d link words driven, %0d readout frames", test_name, link.words_driven, sb.frames_done));
+        note($sformatf("run %s: %0d link words driven, %0d of them while the receiver was not ready, %0d readout frames",
+                       test_name, link.words_driven, sb.words_ignored, sb.frames_done));
         if (total == 0) begin
             $display("BENCH PASS");
         end
@@ -324,10 +325,9 @@ module tofh_tb;
         end
     endtask
 
-    // Pulses rst_n, link_rst_n or both for their minimum time (8 cycles of each
-    // clock), asserted phase_ns after a clk_core edge, with an access placed in
-    // the first cycle after the release.
-    task automatic pulse_reset(input bit core_side, input bit link_side, input real phase_ns, input int access, input realtime window);
+    // Minimum-length reset pulse
+    task automatic pulse_reset(input bit core_side, input bit link_side, input real phase_ns, input int access, input realtime window,
+                               input bit ready_bounded = 1'b0);
         string which;
         which = core_side && link_side ? "rst_n and link_rst_n" : core_side ? "rst_n" : "link_rst_n";
         @(posedge clk_core);
@@ -354,11 +354,20 @@ module tofh_tb;
         wait (!generator_running);
         while (link.pending() > 0) @(posedge clk_link);
         if (access == ACCESS_LINK_WORD) begin
-            // The two words reach the pins on the first and second clk_link
-            // edges after the release and must be ignored.
+            // Words on clk_link edges 1 to 11 after the release must be ignored.
+            // After a link reset with no bank holding the pops back, the hits on
+            // edges 16 and 17 must be taken and dropped for want of a trigger.
             @(posedge clk_link);
+            #(1.0);
             link.push(trigger_word(15'($urandom)));
-            link.push(hit_word($urandom_range(15), $urandom_range(15), $urandom_range(31)));
+            for (int slot = 2; slot <= 11; slot++) begin
+                link.push(hit_word($urandom_range(15), $urandom_range(15), $urandom_range(31)));
+            end
+            if (ready_bounded && !core_side) begin
+                link.push_idle(4);
+                link.push(hit_word($urandom_range(15), $urandom_range(15), $urandom_range(31)));
+                link.push(hit_word($urandom_range(15), $urandom_range(15), $urandom_range(31)));
+            end
             @(posedge clk_link);
             #(link_period_ns * 0.3);
         end
@@ -370,6 +379,14 @@ module tofh_tb;
         reset_acted = 1'b0;
         if (core_side) rst_n = 1'b1;
         if (link_side) link_rst_n = 1'b1;
+        if (access == ACCESS_LINK_WORD && ready_bounded && !core_side) begin
+            fork
+                begin
+                    repeat (15) @(posedge clk_link);
+                    sb.set_link_mode(MODE_TAKE);
+                end
+            join_none
+        end
         case (access)
             ACCESS_SPI_WRITE: begin
                 #(1.0);
@@ -384,7 +401,7 @@ module tofh_tb;
         endcase
     endtask
 
-    // Polls STATUS after rst_n until the counters are cleared and the link is ready
+    // Ready after rst_n
     task automatic wait_ready();
         logic [31:0] status;
         longint      started;
@@ -406,7 +423,8 @@ module tofh_tb;
         sb.set_link_mode(MODE_TAKE);
     endtask
 
-    task automatic wait_link_ready();
+    // Ready after link_rst_n, within 15 clk_link cycles when no bank holds the pops back
+    task automatic wait_link_ready(input bit ready_bounded = 1'b0);
         logic [31:0] status;
         longint      started;
         longint      released;
@@ -418,6 +436,9 @@ module tofh_tb;
                 fail("STATUS.ready is 0 after a link reset");
             end
             if (status[STATUS_LINK_READY]) break;
+            if (ready_bounded) begin
+                fail($sformatf("STATUS.link_ready is 0 about %0d clk_core cycles after link_rst_n rose, expected 1 after 15 clk_link cycles", started - released + 30));
+            end
             if (started > released + 300) begin
                 fail($sformatf("STATUS.link_ready is still 0 %0d cycles after link_rst_n rose", started - released));
             end
@@ -471,7 +492,7 @@ module tofh_tb;
         end
     endfunction
 
-    // acquire off, ascending edges, region (16, 32) with shift 2
+    // Standard settings
     task automatic standard_setup();
         set_acquire(1'b0);
         standard_edges();
@@ -539,7 +560,7 @@ module tofh_tb;
         link.push(word);
     endfunction
 
-    // Counters of one bank, with bins below the given limit
+    // Counters of one bank
     function automatic void build_bank_list(input int bank, input int bin_limit);
         logic [12:0] index;
         int          swap;
@@ -590,7 +611,7 @@ module tofh_tb;
         end
     endfunction
 
-    // One trigger every 200 words keeps the hits in their bins
+    // Periodic triggers
     function automatic void periodic_trigger_or(input logic [31:0] hit);
         if (words_generated % 200 == 0) begin
             send(trigger_word(last_trigger + 15'(4000 + $urandom_range(999))));
@@ -600,8 +621,8 @@ module tofh_tb;
         end
     endfunction
 
-    // Epochs of one trigger and one to five hits. Each trigger is 2,048 after
-    // the last, so a hit measured against an older trigger lands in bins 16 to 31.
+    // Each trigger is 2,048 after the last, so a hit measured against an older
+    // trigger lands in bins 16 to 31, which no hit should reach.
     function automatic void epoch_words();
         if (segment_left == 0) begin
             epoch++;
@@ -729,7 +750,7 @@ module tofh_tb;
         repeat (20) @(posedge clk_core);
     endtask
 
-    // A readout with no traffic, after which every counter is 0
+    // Quiet readout
     task automatic quiet_readout(input string when);
         logic [31:0] hits;
         start_readout();
@@ -762,8 +783,8 @@ module tofh_tb;
         end
     endtask
 
-    // Measures pops per cycle between two snapshots at least 4,096 cycles apart,
-    // with the link slightly faster than clk_core so that the FIFO never runs dry.
+    // Burst window between two snapshots. The link runs slightly faster than
+    // clk_core so that the FIFO never runs dry.
     task automatic burst_window(input string name, input int pattern, output real percent);
         longint cycles_before;
         longint pops_before;
@@ -793,19 +814,19 @@ module tofh_tb;
         end
     endtask
 
-    function automatic void print_banks(input string name, input longint earlier [0:7]);
+    function automatic void print_banks(input string name, input longint bank_start [0:7]);
         string line;
         int    used;
         line = "";
         used = 0;
         for (int bank = 0; bank < 8; bank++) begin
-            line = {line, $sformatf(" %0d", sb.bank_accepted[bank] - earlier[bank])};
-            if (sb.bank_accepted[bank] != earlier[bank]) used++;
+            line = {line, $sformatf(" %0d", sb.bank_accepted[bank] - bank_start[bank])};
+            if (sb.bank_accepted[bank] != bank_start[bank]) used++;
         end
         note($sformatf("hits per bank, %s:%s (%0d banks)", name, line, used));
     endfunction
 
-    // Probe of one word sent while the FIFO is empty
+    // Probe on an empty FIFO
     task automatic probe_word(input logic [31:0] word, input bit dropped, input string when);
         logic [31:0] value;
         reg_write(COMMAND, ARM_PROBE);
@@ -824,7 +845,7 @@ module tofh_tb;
         if (!dropped && value[8] && !value[9]) probes_uncontended++;
     endtask
 
-    // Probe of whatever word is popped next while traffic flows
+    // Probe in traffic
     task automatic probe_in_traffic();
         logic [31:0] value;
         reg_write(COMMAND, ARM_PROBE);
@@ -854,8 +875,7 @@ module tofh_tb;
 
     // Runs
 
-    // Sustained traffic: a one-bin burst window, mixed traffic with a readout,
-    // probes and SPI accesses, and a one-counter burst during a readout.
+    // Workload run
     task automatic run_workload();
         real    percent;
         real    percent_readout;
@@ -869,7 +889,7 @@ module tofh_tb;
         set_acquire(1'b1);
         send(trigger_word(15'd1000));
 
-        // One bin over all superpixels, no readout
+        // One bin, all superpixels
         focus_bin = 9;
         burst_window("one bin", PATTERN_MASS_PEAK, percent);
         $display("FIGURE burst_throughput_pct %0.2f", percent);
@@ -899,7 +919,7 @@ module tofh_tb;
         clear_flags();
         check_flags_and_irq("flags cleared");
 
-        // One counter during a readout still runs at one word per cycle
+        // One-counter burst during a readout
         focus_sx = 6;
         focus_sy = 11;
         focus_bin = 20;
@@ -913,7 +933,7 @@ module tofh_tb;
         drain(1300);
         check_counters("after the one-counter burst");
 
-        // Probes of single words on an empty FIFO
+        // Probes on an empty FIFO
         send(trigger_word(15'd20000));
         drain(20);
         for (int probe = 0; probe < 4; probe++) begin
@@ -927,7 +947,7 @@ module tofh_tb;
         end
         $display("FIGURE latency_max_cycles %0d", max_latency);
 
-        // Final frame and snapshot against the model
+        // Final frame and snapshot
         quiet_readout("workload final readout");
         check_counters("workload end");
         take_snapshot(cycles, pops, empty);
@@ -937,15 +957,13 @@ module tofh_tb;
         check_flags_and_irq("workload end");
     endtask
 
-    // SPI target: first frame after rst_n, cut and long frames, phase sweep of
-    // reads and writes, frames across rst_n, register map and flags.
+    // SPI run
     task automatic run_spi();
         logic [31:0] value;
         logic [31:0] expected;
         logic [12:0] index_value;
 
-        // First frame after rst_n, with spi_sck idle since the reset, begun in
-        // the first clk_core cycle after the release
+        // First frame after rst_n
         #(1.0);
         reg_write(COUNTER_INDEX, 32'h0000_0A5C);
         expect_register(COUNTER_INDEX, "first write after rst_n");
@@ -956,7 +974,7 @@ module tofh_tb;
         reg_read(ID, value);
         if (value !== ID_VALUE) fail($sformatf("first frame after rst_n: ID reads 0x%h", value));
 
-        // A frame cut after five bits, then a full one
+        // Frame cut after five bits
         pulse_reset(1'b1, 1'b0, 7.0, ACCESS_NONE, window_ns);
         #(1.0);
         spi.frame(5, {1'b1, COUNTER_INDEX, 88'hFF_FFFF_FFFF_FFFF_FFFF_FFFF});
@@ -966,9 +984,9 @@ module tofh_tb;
         // Reset values
         pulse_reset(1'b1, 1'b0, 1.0, ACCESS_NONE, window_ns);
         wait_ready();
-        capture_reset_values();
+        check_reset_values("SPI run", 1'b1);
 
-        // Cut frames of every kind leave the register as it was
+        // Cut frames
         reg_write(COUNTER_INDEX, 32'h0000_0777);
         foreach (cut_lengths[position]) begin
             spi.frame(cut_lengths[position], {1'b1, COUNTER_INDEX, 32'h0000_1FFF, 56'hFF_FFFF_FFFF_FFFF});
@@ -978,14 +996,14 @@ module tofh_tb;
         spi.frame(30, {1'b0, ID, 88'd0});
         expect_register(ID, "read after cut read frames");
 
-        // Extra bits are ignored
+        // Frames with extra edges
         spi.frame(48, {1'b1, COUNTER_INDEX, 32'h0000_0ABC, 56'hFF_FFFF_FFFF_FFFF});
         sb.register_written(COUNTER_INDEX, 32'h0000_0ABC);
         expect_register(COUNTER_INDEX, "write frame with 48 edges");
         spi.read(COUNTER_INDEX, value, 56);
         if (value !== 32'h0000_0ABC) fail($sformatf("read frame with 56 edges gives 0x%h", value));
 
-        // Phase of the frames swept over a clk_core cycle
+        // Phase sweep against clk_core
         for (int step = 0; step < 20; step++) begin
             @(posedge clk_core);
             #(core_period_ns * real'(step) / 20.0);
@@ -1049,7 +1067,7 @@ module tofh_tb;
         clear_flags();
         check_flags_and_irq("flags cleared");
 
-        // A write frame across rst_n has no effect
+        // Write frame across rst_n
         index_value = 13'h1555;
         fork
             reg_write_across_reset(COUNTER_INDEX, {19'd0, index_value}, 20);
@@ -1057,7 +1075,7 @@ module tofh_tb;
         wait_ready();
         expect_register(COUNTER_INDEX, "write frame across rst_n");
 
-        // A frame that starts while rst_n is low
+        // Frame begun during rst_n
         fork
             begin
                 rst_n = 1'b0;
@@ -1074,7 +1092,7 @@ module tofh_tb;
         wait_ready();
         expect_register(COUNTER_INDEX, "write frame begun during rst_n");
 
-        // A read frame across rst_n returns 0
+        // Read frame across rst_n
         fork
             spi.read(ID, value);
             begin
@@ -1088,7 +1106,7 @@ module tofh_tb;
         if (value !== 32'd0) fail($sformatf("a read frame across rst_n returned 0x%h, expected 0", value));
         wait_ready();
 
-        // A write whose handshake is in flight when rst_n falls
+        // Write handshake cut by rst_n
         for (int delay = 0; delay < 6; delay++) begin
             fork
                 spi.write(COUNTER_INDEX, 32'h0000_0F0F);
@@ -1108,7 +1126,7 @@ module tofh_tb;
         end
     endtask
 
-    // Starts a write frame and pulses rst_n from the given edge for the minimum time
+    // Write frame with an rst_n pulse
     task automatic reg_write_across_reset(input logic [6:0] address, input logic [31:0] value, input int reset_edge);
         fork
             spi.frame(40, {1'b1, address, value, 56'd0});
@@ -1127,69 +1145,29 @@ module tofh_tb;
         join
     endtask
 
-    // Reads every register once after rst_n and keeps the values as reset values
-    task automatic capture_reset_values();
+    // Reset value check
+    task automatic check_reset_values(input string when, input bit every_register);
         logic [31:0] value;
-        logic [31:0] status;
+        logic [31:0] expected;
         for (int address = 0; address < 8'h40; address++) begin
             if ((address >= 8'h0A && address <= 8'h0F) || address == 8'h17 || (address >= 8'h1B && address <= 8'h1F)) continue;
+            if (!every_register && !(address inside {CONTROL, STATUS, FLAGS, IRQ_ENABLE, REGION, PROBE, COUNTER_INDEX, SNAP_CYCLES, EDGE_BASE, EDGE_BASE + 7'd17, EDGE_BASE + 7'd31})) continue;
+            if (address == COUNTER_INDEX && keep_counter_index) continue;
             reg_read(7'(address), value);
-            sb.reset_value[address] = value;
-            sb.reset_value_known[address] = 1'b1;
-        end
-        if (sb.reset_value[ID] !== ID_VALUE) fail($sformatf("ID reads 0x%h", sb.reset_value[ID]));
-        status = sb.reset_value[STATUS];
-        if (status[31:4] !== 28'd0 || !status[STATUS_READY] || !status[STATUS_LINK_READY] || status[STATUS_READOUT_BUSY] || status[STATUS_IDLE] !== !sb.reset_value[CONTROL][0]) begin
-            fail($sformatf("STATUS reads 0x%h after rst_n with CONTROL 0x%h", status, sb.reset_value[CONTROL]));
-        end
-        if (sb.reset_value[CONTROL][31:1] !== 31'd0) fail($sformatf("CONTROL reads 0x%h after rst_n", sb.reset_value[CONTROL]));
-        if (sb.reset_value[FLAGS] !== 32'd0) fail($sformatf("FLAGS reads 0x%h after rst_n", sb.reset_value[FLAGS]));
-        if (sb.reset_value[IRQ_ENABLE][31:4] !== 28'd0) fail($sformatf("IRQ_ENABLE reads 0x%h after rst_n", sb.reset_value[IRQ_ENABLE]));
-        if (sb.reset_value[COMMAND] !== 32'd0) fail($sformatf("COMMAND reads 0x%h", sb.reset_value[COMMAND]));
-        if (sb.reset_value[REGION][31:19] !== 13'd0 || sb.reset_value[REGION][18:16] > 3'd4) fail($sformatf("REGION reads 0x%h after rst_n", sb.reset_value[REGION]));
-        if (sb.reset_value[PROBE][31:11] !== 21'd0) fail($sformatf("PROBE reads 0x%h after rst_n", sb.reset_value[PROBE]));
-        if (sb.reset_value[COUNTER_INDEX][31:13] !== 19'd0) fail($sformatf("COUNTER_INDEX reads 0x%h after rst_n", sb.reset_value[COUNTER_INDEX]));
-        if (sb.reset_value[COUNTER_LOAD] !== 32'd0) fail($sformatf("COUNTER_LOAD reads 0x%h", sb.reset_value[COUNTER_LOAD]));
-        for (int kind = 0; kind < EVENT_COUNTERS; kind++) begin
-            if (sb.reset_value[EVENT_BASE + kind] !== 32'd0) fail($sformatf("event counter 0x%02h reads 0x%h after rst_n", EVENT_BASE + kind, sb.reset_value[EVENT_BASE + kind]));
-        end
-        for (int edge_number = 0; edge_number < 32; edge_number++) begin
-            if (sb.reset_value[EDGE_BASE + edge_number][31:15] !== 17'd0) fail($sformatf("EDGE[%0d] reads 0x%h after rst_n", edge_number, sb.reset_value[EDGE_BASE + edge_number]));
-        end
-        for (int address = 0; address < 128; address++) begin
-            if (address != STATUS && address != PROBE && !(address >= 8'h10 && address <= 8'h1A)) begin
-                sb.reset_value_known[address] = sb.reset_value_known[address] && address != FLAGS;
+            expected = address == ID ? ID_VALUE : 32'd0;
+            if (address == STATUS) begin
+                expected = 32'(1 << STATUS_IDLE) | 32'(1 << STATUS_READY) | 32'(1 << STATUS_LINK_READY);
             end
-            else begin
-                sb.reset_value_known[address] = 1'b0;
+            if (address == FLAGS) begin
+                expected = {28'd0, sb.flags};
+            end
+            if (value !== expected) begin
+                fail($sformatf("%s: register 0x%02h reads 0x%h after rst_n, expected 0x%h", when, address, value, expected));
             end
         end
-        sb.acquire = sb.reset_value[CONTROL][0];
-        sb.irq_enable = sb.reset_value[IRQ_ENABLE][3:0];
-        sb.set_region(sb.reset_value[REGION]);
-        sb.counter_index = sb.reset_value[COUNTER_INDEX][12:0];
-        for (int edge_number = 0; edge_number < 32; edge_number++) begin
-            sb.bin_edge[edge_number] = sb.reset_value[EDGE_BASE + edge_number][14:0];
-        end
-        note($sformatf("reset values: CONTROL 0x%h IRQ_ENABLE 0x%h REGION 0x%h COUNTER_INDEX 0x%h EDGE[0] 0x%h EDGE[31] 0x%h",
-                       sb.reset_value[CONTROL], sb.reset_value[IRQ_ENABLE], sb.reset_value[REGION],
-                       sb.reset_value[COUNTER_INDEX], sb.reset_value[EDGE_BASE], sb.reset_value[EDGE_BASE + 31]));
     endtask
 
-    // Registers that rst_n returns to their reset values
-    task automatic check_reset_registers(input string when);
-        logic [31:0] value;
-        foreach (reset_checked[position]) begin
-            reg_read(reset_checked[position], value);
-            if (value !== sb.reset_value[reset_checked[position]]) begin
-                fail($sformatf("%s: register 0x%02h reads 0x%h, its reset value is 0x%h", when, reset_checked[position], value, sb.reset_value[reset_checked[position]]));
-            end
-        end
-        expect_register(FLAGS, when);
-    endtask
-
-    // Bin search: ascending, unordered, equal and zero edges, early drops and
-    // wrap-around of the flight time
+    // Binning run
     task automatic run_binning();
         logic [14:0] tof;
         int          value;
@@ -1198,7 +1176,7 @@ module tofh_tb;
         write_region(0, 0, 4);
         reg_write(IRQ_ENABLE, 32'd0);
 
-        // Ascending edges; edge[0] = 100 and edge[1] = 200 as in the review case
+        // Ascending edges
         edges[0] = 15'd100;
         edges[1] = 15'd200;
         value = 200;
@@ -1221,7 +1199,7 @@ module tofh_tb;
         send_tof(15'h7FFF, 40);
         send_tof(edges[31] + 15'd1000, 41);
 
-        // Flight time across the wrap of toa
+        // Flight time across the toa wrap
         send(trigger_word(15'h7F80));
         send_tof(15'h0090, 42);
         send_tof(15'h00F0, 43);
@@ -1229,7 +1207,7 @@ module tofh_tb;
         drain(40);
         check_counters("ascending edges");
 
-        // Edges in no order: the result is that of the search
+        // Unordered edges
         set_acquire(1'b0);
         drain(20);
         for (int edge_number = 0; edge_number < 32; edge_number++) begin
@@ -1249,7 +1227,7 @@ module tofh_tb;
         drain(40);
         check_counters("edges in no order");
 
-        // Equal edges, edge[0] = 0 and edge[31] = 0x7FFF
+        // Equal and extreme edges
         set_acquire(1'b0);
         drain(20);
         for (int edge_number = 0; edge_number < 32; edge_number++) begin
@@ -1285,14 +1263,14 @@ module tofh_tb;
         check_counters("binning end");
     endtask
 
-    // A hit with the given flight time in superpixel (number % 16, number / 16)
+    // Hit with a given flight time
     function automatic void send_tof(input logic [14:0] tof, input int number);
         int span;
         span = 1 << sb.shift;
         send(hit_at(int'(sb.x_origin) + (number % 16) * span, int'(sb.y_origin) + ((number / 16) % 16) * span, tof));
     endfunction
 
-    // Region: every side at every shift, disabled acquisition, guarded writes
+    // Region run
     task automatic run_region();
         logic [31:0] value;
         int          size;
@@ -1322,7 +1300,7 @@ module tofh_tb;
             end
         end
 
-        // Hits while acquire is 0 are discarded and never counted later
+        // Hits while acquire is 0
         set_acquire(1'b0);
         drain(20);
         write_region(16, 32, 2);
@@ -1338,7 +1316,7 @@ module tofh_tb;
         drain(40);
         check_counters("hits while acquire was 0");
 
-        // Settings written while acquiring are refused and change nothing
+        // Guarded writes while acquiring
         reg_write(EDGE_BASE + 7'd5, 32'd10);
         reg_write(REGION, 32'h0000_0000);
         reg_write(COUNTER_INDEX, 32'd100);
@@ -1353,7 +1331,7 @@ module tofh_tb;
         drain(40);
         clear_flags();
 
-        // Taken after acquire = 0 and idle
+        // Guarded writes when idle
         set_acquire(1'b0);
         wait_idle();
         reg_write(EDGE_BASE + 7'd5, {17'd0, 15'(int'(sb.bin_edge[5]) + 40)});
@@ -1377,8 +1355,8 @@ module tofh_tb;
         check_counters("region end");
     endtask
 
-    // Offsets below 0 count from the far side: -1 is the last pixel inside,
-    // -2 the first outside, -3 one further, -4 and -5 wrap past pixel 255.
+    // Negative codes count from the far side. -1 is the last pixel inside, -2
+    // the first outside and -3 one further, and -4 and -5 lie past pixel 255.
     function automatic void send_region_hit(input int dx_code, input int dy_code, input int size);
         int x;
         int y;
@@ -1408,11 +1386,10 @@ module tofh_tb;
         fail("STATUS.idle is still 0 after acquire was cleared");
     endtask
 
-    // Bank spread: point source, mass peak, compact spot, diagonal and 4x4 block,
-    // with and without a readout; pops must not stall.
+    // Bank spread run
     task automatic run_banks();
         real    percent;
-        longint earlier [0:7];
+        longint bank_start [0:7];
         wait_ready();
         standard_setup();
         set_acquire(1'b1);
@@ -1420,13 +1397,13 @@ module tofh_tb;
 
         focus_sx = 9;
         focus_sy = 2;
-        earlier = sb.bank_accepted;
+        bank_start = sb.bank_accepted;
         burst_window("point source", PATTERN_POINT_SOURCE, percent);
-        print_banks("point source", earlier);
+        print_banks("point source", bank_start);
         focus_bin = 17;
-        earlier = sb.bank_accepted;
+        bank_start = sb.bank_accepted;
         burst_window("mass peak", PATTERN_MASS_PEAK, percent);
-        print_banks("mass peak", earlier);
+        print_banks("mass peak", bank_start);
         drain(600);
         check_counters("point source and mass peak");
 
@@ -1434,14 +1411,14 @@ module tofh_tb;
         wait_frame_started("compact spot");
         focus_sx = 5;
         focus_sy = 9;
-        earlier = sb.bank_accepted;
+        bank_start = sb.bank_accepted;
         burst_window("compact spot during a readout", PATTERN_SPOT, percent);
-        print_banks("compact spot", earlier);
+        print_banks("compact spot", bank_start);
         if (!sb.in_frame) fail("the compact spot window ended after the readout frame");
         focus_bin = 7;
-        earlier = sb.bank_accepted;
+        bank_start = sb.bank_accepted;
         burst_window("diagonal during a readout", PATTERN_DIAGONAL, percent);
-        print_banks("diagonal", earlier);
+        print_banks("diagonal", bank_start);
         if (!sb.in_frame) fail("the diagonal window ended after the readout frame");
         wait_readout_done("first bank readout");
 
@@ -1450,9 +1427,9 @@ module tofh_tb;
         focus_sx = 6;
         focus_sy = 10;
         focus_bin = 26;
-        earlier = sb.bank_accepted;
+        bank_start = sb.bank_accepted;
         burst_window("4x4 block during a readout", PATTERN_BLOCK, percent);
-        print_banks("4x4 block", earlier);
+        print_banks("4x4 block", bank_start);
         if (!sb.in_frame) fail("the 4x4 block window ended after the readout frame");
         wait_readout_done("second bank readout");
         drain(1300);
@@ -1461,10 +1438,11 @@ module tofh_tb;
         check_counters("banks end");
     endtask
 
-    // Event FIFO filled during a readout by hits that all go to one bank, then
-    // held full with the link 1%, 0.5% and 0.1% fast. Epochs of one trigger and
-    // one to five hits make runs of refused words: a refused trigger makes the
-    // hits after it refused too.
+    // FIFO run
+    // All hits go to one bank, so the readout slows the pops and fills the FIFO,
+    // which then stays full while the link runs fast. A refused trigger makes the
+    // hits after it refused too, so epochs of one trigger and one to five hits
+    // give runs of refused words.
     task automatic run_fifo();
         logic [31:0] drops;
         wait_ready();
@@ -1489,9 +1467,11 @@ module tofh_tb;
         wait_frame_started("FIFO fill");
         wait_readout_done("FIFO fill");
         segment_length = 20;
-        start_readout();
-        wait_frame_started("FIFO held full during a readout");
-        wait_readout_done("FIFO held full during a readout");
+        for (int frame = 0; frame < 2; frame++) begin
+            start_readout();
+            wait_frame_started("FIFO held full during a readout");
+            wait_readout_done("FIFO held full during a readout");
+        end
         segment_length = 0;
         repeat (10000) @(posedge clk_core);
         set_link_ratio(0.995);
@@ -1514,8 +1494,7 @@ module tofh_tb;
         check_counters("FIFO end");
     endtask
 
-    // link_rst_n at ten phases, with the FIFO empty and with it half full during
-    // a readout, and accesses in the first cycle after the release
+    // Link reset run
     task automatic run_link_reset();
         logic [31:0] value;
         real         phase;
@@ -1525,7 +1504,7 @@ module tofh_tb;
         set_acquire(1'b1);
         reg_write(IRQ_ENABLE, 32'h0);
 
-        // FIFO empty, or nearly so with words still arriving
+        // Link resets with the FIFO empty
         for (int step = 0; step < 5; step++) begin
             phase = core_period_ns * real'(step) / 5.0 + 0.37;
             send(trigger_word(15'($urandom_range(3000))));
@@ -1537,13 +1516,28 @@ module tofh_tb;
                 start_traffic(PATTERN_MIXED);
                 repeat (200) @(posedge clk_core);
             end
-            pulse_reset(1'b0, 1'b1, phase, step % 3 == 0 ? ACCESS_LINK_WORD : step % 3 == 1 ? ACCESS_SPI_WRITE : ACCESS_READOUT_START, 100.0 * core_period_ns);
-            wait_link_ready();
+            pulse_reset(1'b0, 1'b1, phase, step % 3 == 0 ? ACCESS_LINK_WORD : step % 3 == 1 ? ACCESS_SPI_WRITE : ACCESS_READOUT_START, 100.0 * core_period_ns, 1'b1);
+            wait_link_ready(1'b1);
             after_link_reset($sformatf("link reset %0d with the FIFO empty", step));
             if (step % 3 == 2) wait_readout_done("readout started after a link reset");
         end
 
-        // FIFO filled during a readout by hits all in one bank
+        // Long link reset
+        @(posedge clk_core);
+        #(0.37);
+        avoid_link_edge();
+        link_rst_n = 1'b0;
+        sb.link_reset_fall(100.0 * core_period_ns);
+        for (int hit = 0; hit < 20; hit++) send(hit_word($urandom_range(15), $urandom_range(15), $urandom_range(31)));
+        reg_read(STATUS, value);
+        if (value[STATUS_LINK_READY] || !value[STATUS_READY]) begin
+            fail($sformatf("STATUS reads 0x%h while link_rst_n is low, expected ready 1 and link_ready 0", value));
+        end
+        link_rst_n = 1'b1;
+        wait_link_ready();
+        after_link_reset("long link reset");
+
+        // Link resets with a filled FIFO
         build_bank_list(0, 32);
         for (int step = 5; step < 10; step++) begin
             if (!sb.in_frame && !sb.readout_busy) begin
@@ -1564,7 +1558,7 @@ module tofh_tb;
         check_counters("link reset end");
     endtask
 
-    // Hits earlier the first trigger after a reset are dropped, then normal traffic
+    // Traffic after a reset
     task automatic after_link_reset(input string when);
         for (int hit = 0; hit < 6; hit++) send(hit_word($urandom_range(15), $urandom_range(15), $urandom_range(31)));
         send(trigger_word(15'($urandom)));
@@ -1573,8 +1567,7 @@ module tofh_tb;
         check_counters(when);
     endtask
 
-    // rst_n and link_rst_n alone and together in mid-traffic, at their minimum
-    // length and at swept phases, with an access in the first cycle after each
+    // Reset run
     task automatic run_resets();
         logic [31:0] value;
         int          kind;
@@ -1582,9 +1575,9 @@ module tofh_tb;
         real         phase;
         longint      released;
         wait_ready();
-        capture_reset_values();
+        check_reset_values("power-on reset", 1'b1);
 
-        // Counter values and event counts do not survive rst_n
+        // Counters cleared by rst_n
         for (int load = 0; load < 12; load++) begin
             reg_write(COUNTER_INDEX, 32'($urandom_range(8191)));
             reg_write(COUNTER_LOAD, 32'($urandom));
@@ -1592,13 +1585,15 @@ module tofh_tb;
         set_acquire(1'b1);
         reg_write(IRQ_ENABLE, 32'h2);
         reg_write(REGION, 32'h0007_0000);
-        check_flags_and_irq("irq set earlier rst_n");
+        check_flags_and_irq("irq set before rst_n");
         send(trigger_word(15'd10));
         start_traffic(PATTERN_MIXED);
         repeat (500) @(posedge clk_core);
         pulse_reset(1'b1, 1'b0, 2.5, ACCESS_SPI_WRITE, window_ns);
         wait_ready();
-        check_reset_registers("after rst_n in mid-traffic");
+        keep_counter_index = 1'b1;
+        check_reset_values("after rst_n in mid-traffic", 1'b1);
+        keep_counter_index = 1'b0;
         expect_register(COUNTER_INDEX, "written in the first cycle after rst_n");
         check_counters("after rst_n in mid-traffic");
         quiet_readout("readout after rst_n, all counters 0");
@@ -1613,17 +1608,19 @@ module tofh_tb;
             start_traffic(PATTERN_MIXED);
             repeat (300 + $urandom_range(400)) @(posedge clk_core);
             if (step % 2 == 1) begin
-                // A register write still crossing to clk_core when the reset falls
+                // Write still crossing at the reset
                 reg_write(IRQ_ENABLE, 32'($urandom_range(15)));
                 #(core_period_ns * real'(step % 5) + 0.7);
             end
-            pulse_reset(kind != 1, kind != 0, phase, access, window_ns);
+            pulse_reset(kind != 1, kind != 0, phase, access, window_ns, 1'b1);
             if (kind != 1) begin
                 wait_ready();
-                check_reset_registers($sformatf("reset step %0d", step));
+                keep_counter_index = access == ACCESS_SPI_WRITE;
+                check_reset_values($sformatf("reset step %0d", step), 1'b0);
+                keep_counter_index = 1'b0;
             end
             else begin
-                wait_link_ready();
+                wait_link_ready(1'b1);
             end
             if (access == ACCESS_READOUT_START && kind != 1) begin
                 check_flags_and_irq("readout start in the first cycle after rst_n");
@@ -1637,7 +1634,7 @@ module tofh_tb;
             wait_readout_done("readout after a link reset");
         end
 
-        // rst_n in the middle of a readout frame
+        // rst_n during a frame
         set_acquire(1'b1);
         send(trigger_word(15'd77));
         for (int hit = 0; hit < 50; hit++) send(hit_word($urandom_range(15), $urandom_range(15), $urandom_range(31)));
@@ -1655,8 +1652,7 @@ module tofh_tb;
         check_counters("resets end");
     endtask
 
-    // Readout: word order, start rules, loads and saturation, frames with hits
-    // arriving next to the counters being read, and the sum over frames.
+    // Readout run
     task automatic run_readout();
         logic [31:0] status;
         longint      rdo_edges;
@@ -1664,7 +1660,7 @@ module tofh_tb;
         standard_setup();
         reg_write(IRQ_ENABLE, 32'h9);
 
-        // Loads with distinct halves and near saturation
+        // Loads and saturation
         foreach (load_index[position]) begin
             reg_write(COUNTER_INDEX, {19'd0, load_index[position]});
             reg_write(COUNTER_LOAD, load_value[position]);
@@ -1684,7 +1680,7 @@ module tofh_tb;
         set_acquire(1'b0);
         wait_idle();
 
-        // Quiet frame: refused start and load while it runs
+        // Quiet frame
         start_readout();
         wait_frame_started("first readout");
         reg_read(STATUS, status);
@@ -1714,7 +1710,7 @@ module tofh_tb;
         check_flags_and_irq("load while acquiring");
         clear_flags();
 
-        // Frames with hits aimed at the counters just ahead of the read
+        // Frames with traffic
         start_traffic(PATTERN_NEAR_READOUT);
         repeat (500) @(posedge clk_core);
         for (int frame = 0; frame < 2; frame++) begin

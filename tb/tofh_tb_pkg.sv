@@ -46,12 +46,12 @@ package tofh_tb_pkg;
     localparam int TRIGGERS = 6;
     localparam int EVENT_COUNTERS = 7;
 
-    // What the link receiver does with a word, as the scoreboard expects it
+    // Link receiver modes
     localparam int MODE_IGNORE = 0;
     localparam int MODE_TAKE = 1;
     localparam int MODE_OVERFLOW = 2;
 
-    // Accesses placed in the first cycle after a reset
+    // First-cycle accesses
     localparam int ACCESS_NONE = 0;
     localparam int ACCESS_SPI_WRITE = 1;
     localparam int ACCESS_READOUT_START = 2;
