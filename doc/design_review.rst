@@ -37,7 +37,7 @@ that exercises the case.
        to one bank, which then backs up during a readout.
      - high
      - Bank = ``bin[2:0] ^ sx[2:0] ^ {sy[1:0], sy[2]}``.
-     - model spread check; bench run ``test=region_hash``
+     - model spread check; bench runs ``test=banks`` (point source, mass peak, spot and diagonal during a readout) and ``test=region``
    * - DR-4
      - A drop toggle flipping every cycle loses drops when two flips fall
        between two ``clk_core`` samples.
@@ -72,7 +72,7 @@ that exercises the case.
      - medium
      - Guarded registers are taken only with acquisition disabled and
        the core idle; otherwise refused and flagged.
-     - bench run ``test=registers``
+     - bench run ``test=region``: guarded writes while acquiring, then after a disable and idle
    * - DR-9
      - Hits before the first trigger after a reset are measured against a
        stale trigger time.
@@ -128,7 +128,7 @@ that exercises the case.
      - medium
      - Pops go on while disabled; triggers are latched and hits
        discarded before binning. Idle means no accepted hit in flight.
-     - bench run ``test=registers``
+     - bench run ``test=region``: hits sent while acquisition is disabled, then an enable
    * - DR-17
      - ``link_rst_n`` asynchronously clears read-side flops that feed
        running ``clk_core`` logic.
