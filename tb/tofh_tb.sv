@@ -102,9 +102,11 @@ module tofh_tb;
     int          probes_uncontended;
     logic [14:0] edges [0:31];
     longint      rdo_clk_edges;
+    realtime     last_rdo_rise;
     bit          keep_counter_index;
 
     // Directed values
+    int          merge_banks [2] = '{3, 7};
     int          cut_lengths [6] = '{1, 5, 8, 9, 20, 39};
     logic [6:0]  read_only [10] = '{ID, STATUS, PROBE, 7'h10, 7'h13, 7'h15, 7'h16, SNAP_CYCLES, SNAP_POPS, SNAP_EMPTY};
     logic [14:0] equal_edge_tofs [10] = '{15'd0, 15'd999, 15'd1000, 15'd1001, 15'd1499, 15'd1500, 15'd4500, 15'h7FFE, 15'h7FFF, 15'd700};
@@ -148,6 +150,7 @@ module tofh_tb;
         max_latency = 0;
         probes_uncontended = 0;
         rdo_clk_edges = 0;
+        last_rdo_rise = -1.0;
         keep_counter_index = 1'b0;
         core_period_ns = 10.0;
         link_ratio = 0.995;
@@ -235,6 +238,26 @@ module tofh_tb;
         rdo_clk_edges++;
         if (reset_acted) begin
             fail("rdo_clk rises while rst_n is low");
+        end
+    end
+
+    // Output timing against rdo_clk
+    // With no delays in the simulation, rdo_data and rdo_valid change half a
+    // clk_core cycle after rdo_clk rises. The 10 ps margin covers rounding of
+    // the clock edges, not a real delay.
+    always @(posedge rdo_clk) begin
+        last_rdo_rise = $realtime;
+    end
+
+    always @(rdo_valid or rdo_data) begin
+        if (rst_n === 1'b1 && !reset_acted && test_mode === 1'b0) begin
+            if (last_rdo_rise < 0.0) begin
+                fail($sformatf("rdo_valid or rdo_data changed to %b %h before rdo_clk first rose", rdo_valid, rdo_data));
+            end
+            else if ($realtime - last_rdo_rise < 1.0 || $realtime - last_rdo_rise > 5.01) begin
+                fail($sformatf("rdo_valid or rdo_data changed to %b %h %0.3f ns after the rising edge of rdo_clk, outside 1.0 to 5.0 ns",
+                               rdo_valid, rdo_data, $realtime - last_rdo_rise));
+            end
         end
     end
 
@@ -1000,8 +1023,8 @@ module tofh_tb;
         spi.frame(48, {1'b1, COUNTER_INDEX, 32'h0000_0ABC, 56'hFF_FFFF_FFFF_FFFF});
         sb.register_written(COUNTER_INDEX, 32'h0000_0ABC);
         expect_register(COUNTER_INDEX, "write frame with 48 edges");
-        spi.read(COUNTER_INDEX, value, 56);
-        if (value !== 32'h0000_0ABC) fail($sformatf("read frame with 56 edges gives 0x%h", value));
+        spi.read(COUNTER_INDEX, value, 72);
+        if (value !== 32'h0000_0ABC) fail($sformatf("read frame with 72 edges gives 0x%h", value));
 
         // Phase sweep against clk_core
         for (int step = 0; step < 20; step++) begin
@@ -1434,6 +1457,26 @@ module tofh_tb;
         wait_readout_done("second bank readout");
         drain(1300);
         check_counters("bank spread");
+
+        // Merges into waiting entries
+        // A round allocates 17 entries in one bank, so the hammered counter
+        // lands one entry further on in every round and each entry of the
+        // queue gets a long run of merges while it waits behind the others.
+        start_readout();
+        wait_frame_started("merges into waiting entries");
+        send(trigger_word(15'd100));
+        foreach (merge_banks[position]) begin
+            build_bank_list(merge_banks[position], 32);
+            for (int round = 0; round < 17; round++) begin
+                for (int filler = 1; filler <= 16; filler++) send(hit_for_counter(bank_list[filler]));
+                repeat (18 + round % 3) send(hit_for_counter(bank_list[0]));
+            end
+        end
+        while (link.pending() > 0) @(posedge clk_link);
+        if (!sb.in_frame) fail("the merge bursts ended after the readout frame");
+        wait_readout_done("merge readout");
+        drain(1300);
+        check_counters("merges into waiting entries");
         quiet_readout("bank spread final readout");
         check_counters("banks end");
     endtask
