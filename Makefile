@@ -117,7 +117,7 @@ $(CORE_FINAL)/tofh_core.gds: $(CORE_FINAL)/gds_inputs.sha
 # Views for the chip
 # One session for each mode and corner, and one for the abstract
 CORE_VIEWS_DIR := $(CORE_BUILD)/views
-CORE_VIEWS := $(foreach view,func_slow func_fast shift_slow shift_fast,$(CORE_VIEWS_DIR)/tofh_core_$(view).lib) \
+CORE_VIEWS := $(foreach view,func_slow func_typ func_fast shift_slow shift_fast,$(CORE_VIEWS_DIR)/tofh_core_$(view).lib) \
     $(CORE_VIEWS_DIR)/tofh_core.lef
 
 views: $(CORE_VIEWS)

@@ -14,6 +14,7 @@ proc kit_liberty_files {corner sram_masters} {
     set ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
     set conditions {
         slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+        typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
         fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
     }
     lassign [dict get $conditions $corner] cell_library sram_condition
