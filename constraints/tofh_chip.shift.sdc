@@ -7,6 +7,10 @@
 # In shift the clk_link and spi_sck domains run on clk_core inside the core.
 create_clock -name clk_core -period 40 [get_ports clk_core]
 
+# rdo_clk carries clk_core inverted, as in the functional mode. No tester
+# samples it as data, so it leaves as a forwarded clock.
+create_generated_clock -name rdo_clk -source [get_ports clk_core] -master_clock clk_core -divide_by 1 -invert [get_ports rdo_clk]
+
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -32,10 +36,10 @@ set_load 10 [all_outputs]
 set shift_inputs [get_ports {link_data* link_valid spi_cs_n spi_mosi clk_link spi_sck}]
 set_input_delay -clock clk_core -max 10 $shift_inputs
 set_input_delay -clock clk_core -min 0 $shift_inputs
-# rdo_clk is an output like the rest here: in shift it is timed as a clock
-# that leaves through its gate as data.
-set_output_delay -clock clk_core -max 10 [all_outputs]
-set_output_delay -clock clk_core -min 0 [all_outputs]
+# rdo_clk leaves as a clock, so only the data outputs get a delay.
+set shift_outputs [get_ports {rdo_data* rdo_valid spi_miso irq}]
+set_output_delay -clock clk_core -max 10 $shift_outputs
+set_output_delay -clock clk_core -min 0 $shift_outputs
 
 # Asynchronous resets
 # rst_n reaches every reset pin directly in shift and link_rst_n reaches the
