@@ -75,3 +75,14 @@ figure.
      - 207,159 components with fill
      - 670,258 without fill
      - ``t1_first_route.rst``
+   * - C1 (chip)
+     - pads and an earlier core
+     - pad ring, grid, routing, seal ring and fill
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 78 pads
+     - -
+     - ``c1_chip_trial.rst``
