@@ -81,3 +81,7 @@ $(CHIP_NETLIST): $(CHIP_SYNTH)/inputs.sha
 	$(GATESYN) tools/synth_chip.tcl $(CHIP_SYNTH) $(CHIP_SYNTH_SDC) rtl/tofh_chip.sv rtl/tofh_core.sv \
 	    2> $(CHIP_SYNTH)/synth.log || { tail -20 $(CHIP_SYNTH)/synth.log; exit 1; }
 	grep -E '\[(FLOW-040|PROOF-001)\]' $(CHIP_SYNTH)/synth.log
+
+# Simulator for the scan shift bench: {filelist}, {top} and {work} are
+# filled in by scripts/scan_shift_sim.py
+export SCAN_SIMULATOR ?= poppy sim -f {filelist} --top {top} -nospecify
