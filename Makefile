@@ -284,3 +284,15 @@ ci-function:
 ci-early: place chip-synth
 	signoff run signoff/tofh_core.toml --early $(CORE_BUILD)/place/placed.def --out $(CI_OUT)/core_early
 	signoff run signoff/tofh_chip.toml --early $(CHIP_NETLIST) --out $(CI_OUT)/chip_early
+
+# Scan shift through every chain of the final netlist, and the same with
+# chain 3 cut, which must fail only there
+.PHONY: scan-shift scan-shift-broken
+
+scan-shift: $(CORE_FINAL)/tofh_core.v
+	python3 scripts/scan_shift_sim.py --netlist $< --chains $(CORE_BUILD)/place/scan_chains.txt \
+	    --work $(CORE_BUILD)/scan_shift
+
+scan-shift-broken: $(CORE_FINAL)/tofh_core.v
+	python3 scripts/scan_shift_sim.py --netlist $< --chains $(CORE_BUILD)/place/scan_chains.txt \
+	    --work $(CORE_BUILD)/scan_shift_broken --break-chain 3
