@@ -52,6 +52,11 @@ each SRAM sink at its pin arrival plus the internal latency of the plan:
           all             6511   2.294  2.464  2.599  0.305
     fast  all             6511   1.039  1.105  1.161  0.122
 
+The scan shift simulation (``make scan-shift``) on T1's final netlist
+shifts 875 cycles through all eight chains (810 to 811 registers, 271
+lockup latches) without a mismatch; with chain 3 cut
+(``make scan-shift-broken``) only that chain fails.
+
 The insertion of 2.60 ns at slow leaves 0.90 ns of the 3.5 ns target for
 the clk_core pad and the chip's wire to the core; the chip has not been
 timed flat yet, so the pad-to-sink figure is still open. Not run on T1:
