@@ -1,0 +1,30 @@
+Own checks on bad inputs
+========================
+
+Each check that the project writes was run once on an input that it must
+reject. The first row was run by hand on a changed copy of the test; the
+others are make targets, and CI runs the first three of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - model tests (``model/test_tofh_model.py``)
+     - a copy with the bank address of index 3173 typed as 397 instead of
+       396
+     - ``1 failed, 42 passed``; pytest exits 1
+   * - bank spread check (``model/check_bank_spread.py``)
+     - ``--hash plain``, the XOR without the row rotation
+     - ``claims failed: block 4x4, diagonal``; exits 1 (``make ci-model``)
+   * - floorplan check (``scripts/check_floorplan.py``)
+     - ``tests/cases/macro_r90.def``, a bank turned by 90 degrees
+     - ``FAIL ... orientation R90``; exits 1 (``make check-floorplan-bad``)
+   * - clock report (``scripts/clock_report.py``)
+     - a skew limit of 0.1 ns
+     - ``FAIL slow: skew ... over 0.10 ns``; exits 1
+       (``make clock-report-bad``)
+   * - scan shift simulation (``scripts/scan_shift_sim.py``)
+     - chain 3 cut in a copy of the netlist
+     - chain 3 fails and the other seven pass (``make scan-shift-broken``)
