@@ -85,3 +85,7 @@ $(CHIP_NETLIST): $(CHIP_SYNTH)/inputs.sha
 # Simulator for the scan shift bench: {filelist}, {top} and {work} are
 # filled in by scripts/scan_shift_sim.py
 export SCAN_SIMULATOR ?= poppy sim -f {filelist} --top {top} -nospecify
+
+# Simulator for the four-state reset check: {filelist}, {top} and {work} are
+# filled in by scripts/reset_xcheck.py
+export RESET_SIMULATOR ?= poppy sim -f {filelist} --top {top} -nospecify --threads 3
