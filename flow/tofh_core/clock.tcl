@@ -53,7 +53,7 @@ proc tree_parent {net} {
 
 proc add_clock_buffer {master_name name input_net x y} {
     set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $input_net
