@@ -258,6 +258,205 @@ doc/pad_list.rst: scripts/pad_list.py $(CHIP_FLOW)/settings.tcl rtl/tofh_chip.sv
     constraints/tofh_chip.func.sdc constraints/tofh_chip.shift.sdc $(CHIP_BUILD)/floorplan/floorplan.def
 	python3 scripts/pad_list.py --def $(CHIP_BUILD)/floorplan/floorplan.def --output $@
 
+# Parasitics of each level
+# The core's come from its own views session, one corner a session, and
+# the chip's from a small session on its final database. Flat timing reads
+# both.
+SPEF_CORNERS := slow typ fast
+CORE_SPEFS := $(foreach corner,$(SPEF_CORNERS),$(CORE_VIEWS_DIR)/tofh_core_$(corner).spef)
+CHIP_SPEFS := $(foreach corner,$(SPEF_CORNERS),$(CHIP_FINAL)/tofh_chip_$(corner).spef)
+
+.PHONY: core-spef chip-spef
+
+core-spef: $(CORE_SPEFS)
+views: $(CORE_SPEFS)
+
+$(CORE_VIEWS_DIR)/spef_inputs.sha: $(CORE_FINAL)/tofh_core.odb $(CORE_FLOW)/views.tcl $(EXTRACTION_RULES) \
+    $(CORE_SETUP) $(PNR_HOOKS) FORCE
+	$(content_stamp)
+
+$(CORE_VIEWS_DIR)/tofh_core_%.spef: $(CORE_VIEWS_DIR)/spef_inputs.sha
+	$(call run_stage,views,views,_spef_$*,FLOW_VIEW=spef_$*)
+
+chip-spef: $(CHIP_SPEFS)
+chip-final: $(CHIP_SPEFS)
+
+$(CHIP_FINAL)/spef_inputs.sha: $(CHIP_FINAL)/tofh_chip.odb $(CHIP_FLOW)/spef.tcl $(EXTRACTION_RULES) $(CHIP_SETUP) FORCE
+	$(content_stamp)
+
+$(CHIP_FINAL)/tofh_chip_%.spef: $(CHIP_FINAL)/spef_inputs.sha
+	FLOW_BUILD=$(CHIP_BUILD) FLOW_NETLIST=$(CHIP_NETLIST) CORE_LEF=$(CHIP_CORE_LEF) FLOW_CORNER=$* \
+	    FLOW_RULES=$(EXTRACTION_RULES) $(PNR) -exit -no_init $(CHIP_FLOW)/spef.tcl 2>&1 \
+	    | tee $(CHIP_FINAL)/spef_$*.log
+
+# Flat timing
+# Both levels' netlists and parasitics in one timer session for each mode
+# and corner, with the chip's constraints and the core's exceptions.
+FLAT_BUILD ?= build/flat
+FLAT_INPUTS := $(CHIP_FINAL)/tofh_chip.v $(CORE_FINAL)/tofh_core.v $(CHIP_SPEFS) $(CORE_SPEFS) \
+    constraints/tofh_chip.func.sdc constraints/tofh_chip.shift.sdc $(CORE_MODE_CONSTRAINTS) \
+    scripts/flat_design.tcl flow/common/kit.tcl flow/common/stage.tcl $(CORE_FLOW)/settings.tcl
+
+.PHONY: flat-timing flat-timing-bad chip-clock-report chip-clock-report-bad
+
+flat-timing: $(FLAT_BUILD)/flat_timing.passed
+
+$(FLAT_BUILD)/flat_inputs.sha: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/flat_timing.py FORCE
+	$(content_stamp)
+
+$(FLAT_BUILD)/flat_timing.passed: $(FLAT_BUILD)/flat_inputs.sha
+	rm -f $@
+	python3 scripts/flat_timing.py --timer "$(PNR)" --chip-netlist $(CHIP_FINAL)/tofh_chip.v \
+	    --core-netlist $(CORE_FINAL)/tofh_core.v --chip-parasitics '$(CHIP_FINAL)/tofh_chip_{corner}.spef' \
+	    --core-parasitics '$(CORE_VIEWS_DIR)/tofh_core_{corner}.spef' --work $(FLAT_BUILD)/timing \
+	    --output $(FLAT_BUILD)/flat_timing.txt
+	touch $@
+
+# Flat timing must refuse the chip's parasitics in the core's place, and a
+# copy of the chip's constraints whose link inputs match no port.
+flat-timing-bad: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/flat_timing.py
+	@mkdir -p $(FLAT_BUILD)/bad
+	@python3 scripts/flat_timing.py --timer "$(PNR)" --sessions func:slow \
+	    --chip-netlist $(CHIP_FINAL)/tofh_chip.v --core-netlist $(CORE_FINAL)/tofh_core.v \
+	    --chip-parasitics '$(CHIP_FINAL)/tofh_chip_{corner}.spef' \
+	    --core-parasitics '$(CHIP_FINAL)/tofh_chip_{corner}.spef' --work $(FLAT_BUILD)/bad/level \
+	    --output $(FLAT_BUILD)/bad/level.txt > /dev/null; status=$$?; \
+	grep '^FAIL' $(FLAT_BUILD)/bad/level.txt; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL .*describe tofh_chip, not tofh_core' $(FLAT_BUILD)/bad/level.txt; then \
+	    echo "flat-timing-bad: the chip's parasitics passed as the core's"; exit 1; \
+	fi
+	@sed -e 's/{link_data\* link_valid}/{link_dta* link_valid}/' constraints/tofh_chip.func.sdc \
+	    > $(FLAT_BUILD)/bad/tofh_chip.func.sdc
+	@python3 scripts/flat_timing.py --timer "$(PNR)" --sessions func:slow \
+	    --chip-netlist $(CHIP_FINAL)/tofh_chip.v --core-netlist $(CORE_FINAL)/tofh_core.v \
+	    --chip-parasitics '$(CHIP_FINAL)/tofh_chip_{corner}.spef' \
+	    --core-parasitics '$(CORE_VIEWS_DIR)/tofh_core_{corner}.spef' \
+	    --constraints $(FLAT_BUILD)/bad/tofh_chip.{mode}.sdc --work $(FLAT_BUILD)/bad/constraints \
+	    --output $(FLAT_BUILD)/bad/constraints.txt > /dev/null; status=$$?; \
+	grep '^FAIL' $(FLAT_BUILD)/bad/constraints.txt; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL .*constraints that match nothing' $(FLAT_BUILD)/bad/constraints.txt; then \
+	    echo "flat-timing-bad: the broken constraints passed"; exit 1; \
+	fi
+	@echo "flat-timing-bad: the wrong level's parasitics and the broken constraints failed"
+
+# Clock report from the chip's clk_core pad
+# The core's report code on the flat chip, insertion counted from the pad's
+# input pin.
+CHIP_CLOCK_WORK := $(FLAT_BUILD)/clock
+CHIP_CLOCK_ARRIVALS := $(CHIP_CLOCK_WORK)/arrivals_slow.tsv $(CHIP_CLOCK_WORK)/arrivals_fast.tsv
+
+chip-clock-report: $(FLAT_BUILD)/chip_clock_report.passed
+
+$(FLAT_BUILD)/clock_inputs.sha: $(FLAT_INPUTS) scripts/clock_arrivals.tcl scripts/clock_report.py FORCE
+	$(content_stamp)
+
+$(CHIP_CLOCK_ARRIVALS) &: $(FLAT_BUILD)/clock_inputs.sha
+	python3 scripts/clock_report.py --level chip --arrivals-only --timer "$(PNR)" \
+	    --chip-netlist $(CHIP_FINAL)/tofh_chip.v --core-netlist $(CORE_FINAL)/tofh_core.v \
+	    --chip-parasitics '$(CHIP_FINAL)/tofh_chip_{corner}.spef' \
+	    --core-parasitics '$(CORE_VIEWS_DIR)/tofh_core_{corner}.spef' --work $(CHIP_CLOCK_WORK)
+
+$(FLAT_BUILD)/chip_clock_report.passed: $(CHIP_CLOCK_ARRIVALS)
+	rm -f $@
+	python3 scripts/clock_report.py --level chip --work $(CHIP_CLOCK_WORK) \
+	    --output $(FLAT_BUILD)/chip_clock_report.txt
+	touch $@
+
+# The chip's report must fail on a skew limit that no tree meets.
+chip-clock-report-bad: $(CHIP_CLOCK_ARRIVALS)
+	@mkdir -p $(FLAT_BUILD)/bad
+	@python3 scripts/clock_report.py --level chip --work $(CHIP_CLOCK_WORK) --max-skew 0.1 \
+	    --output $(FLAT_BUILD)/bad/chip_clock_report_skew_0.1.txt > /dev/null; status=$$?; \
+	grep '^FAIL' $(FLAT_BUILD)/bad/chip_clock_report_skew_0.1.txt; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL .*skew .* over 0.10 ns' $(FLAT_BUILD)/bad/chip_clock_report_skew_0.1.txt; then \
+	    echo "chip-clock-report-bad: the report passed a skew limit of 0.1 ns"; exit 1; \
+	fi; \
+	echo "chip-clock-report-bad: the report failed the skew limit of 0.1 ns"
+
+# Own checks: four-state reset, electromigration, utilization
+# The reset check keeps a stamp of its inputs as the layout stages do and
+# reruns only when their content changes. The others take a few seconds to
+# a minute and run each time.
+CHECKS_BUILD ?= build/checks
+KIT_IO := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io
+CHIP_LEFS := $(KIT_CELLS)/lef/sg13g2_stdcell.lef $(KIT_IO)/lef/sg13g2_io.lef \
+    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef $(CHIP_CORE_LEF)
+
+.PHONY: reset-xcheck reset-xcheck-rtl reset-xcheck-bad
+.PHONY: electromigration electromigration-bad utilization utilization-chip utilization-bad
+
+# Four-state reset simulation
+# The final netlist from unknown state through the minimum reset; every
+# output, SRAM control pin and clock gate pin must be known.
+RESET_XCHECK_INPUTS := scripts/reset_xcheck.py scripts/scan_shift_sim.py tb/tofh_reset_xcheck.sv
+
+reset-xcheck: $(CHECKS_BUILD)/reset_xcheck.passed
+
+$(CHECKS_BUILD)/reset_xcheck.sha: $(CORE_FINAL)/tofh_core.v $(RESET_XCHECK_INPUTS) FORCE
+	$(content_stamp)
+
+$(CHECKS_BUILD)/reset_xcheck.passed: $(CHECKS_BUILD)/reset_xcheck.sha
+	rm -f $@
+	python3 scripts/reset_xcheck.py --netlist $(CORE_FINAL)/tofh_core.v --work $(CHECKS_BUILD)/reset_xcheck
+	touch $@
+
+# The same bench on the RTL, with the netlist's SRAM and clock gate names
+reset-xcheck-rtl: $(CORE_FINAL)/tofh_core.v
+	python3 scripts/reset_xcheck.py --netlist $< --rtl $(CORE_RTL) --work $(CHECKS_BUILD)/reset_xcheck_rtl
+
+# The check must fail when the readout walker's register loses its reset.
+reset-xcheck-bad: $(CORE_FINAL)/tofh_core.v
+	@mkdir -p $(CHECKS_BUILD)
+	@python3 scripts/reset_xcheck.py --netlist $< --work $(CHECKS_BUILD)/reset_xcheck_bad \
+	    --break-reset u_readout.walk_active --list 6 > $(CHECKS_BUILD)/reset_xcheck_bad.txt; status=$$?; \
+	cat $(CHECKS_BUILD)/reset_xcheck_bad.txt; \
+	if [ $$status -ne 1 ] || ! grep -q '^reset xcheck: unknown rdo_valid' $(CHECKS_BUILD)/reset_xcheck_bad.txt; then \
+	    echo "reset-xcheck-bad: the check passed a register without reset"; exit 1; \
+	fi; \
+	echo "reset-xcheck-bad: the register without reset was caught"
+
+# DC electromigration
+# Segment currents of the sign-off command's ir check, against the
+# technology LEF's limits, on the layout that the same run exported.
+# CORE_IR_RUN may name a run of that check alone
+# (signoff run signoff/tofh_core.toml --only ir --out DIR).
+CORE_IR_RUN ?= build/signoff/tofh_core
+
+electromigration:
+	python3 scripts/electromigration.py --run $(CORE_IR_RUN) $(addprefix --lef ,$(CORE_LEFS)) \
+	    --output $(CHECKS_BUILD)/electromigration.txt
+
+# The check must fail on currents a thousand times the measured ones.
+electromigration-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	@python3 scripts/electromigration.py --run $(CORE_IR_RUN) $(addprefix --lef ,$(CORE_LEFS)) --scale 1000 \
+	    --output $(CHECKS_BUILD)/electromigration_scaled.txt > /dev/null; status=$$?; \
+	grep '^FAIL' $(CHECKS_BUILD)/electromigration_scaled.txt; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL .* over the limit' $(CHECKS_BUILD)/electromigration_scaled.txt; then \
+	    echo "electromigration-bad: the check passed currents scaled by 1000"; exit 1; \
+	fi; \
+	echo "electromigration-bad: the scaled currents failed"
+
+# Utilization and hold-buffer share
+utilization: $(CORE_FINAL)/tofh_core.def
+	python3 scripts/utilization.py --def $< $(addprefix --lef ,$(CORE_LEFS)) --utilization-target 52
+
+# The chip has pads and the core block only, so it has no rows and no
+# utilization, and its hold share is judged only if it gains cells.
+utilization-chip: $(CHIP_FINAL)/tofh_chip.def
+	python3 scripts/utilization.py --def $< $(addprefix --lef ,$(CHIP_LEFS))
+
+# The check must fail on a hold share limit below the measured one.
+utilization-bad: $(CORE_FINAL)/tofh_core.def
+	@mkdir -p $(CHECKS_BUILD)
+	@python3 scripts/utilization.py --def $< $(addprefix --lef ,$(CORE_LEFS)) --max-hold-share 0.1 \
+	    > $(CHECKS_BUILD)/utilization_hold_0.1.txt; status=$$?; \
+	grep '^FAIL' $(CHECKS_BUILD)/utilization_hold_0.1.txt; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL hold buffers take' $(CHECKS_BUILD)/utilization_hold_0.1.txt; then \
+	    echo "utilization-bad: the check passed a hold share limit of 0.1%"; exit 1; \
+	fi; \
+	echo "utilization-bad: the hold share limit of 0.1% failed"
+
 # Continuous integration
 # The specification's function checks on both levels, the core's flow
 # through placement with its floorplan check, the equivalence of that

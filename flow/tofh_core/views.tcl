@@ -1,4 +1,4 @@
-# tofh_core views for the chip: the LEF abstract, or the timing model of one mode and corner
+# tofh_core views for the chip: the LEF abstract, the parasitics of one corner, or the timing model of one mode and corner
 
 source [file join [file dirname [info script]] setup.tcl]
 set view $::env(FLOW_VIEW)
@@ -11,6 +11,19 @@ file mkdir $views_dir
 if {$view eq "abstract"} {
     read_db $build_dir/final/tofh_core.odb
     write_abstract_lef $views_dir/tofh_core.lef
+    puts "stage views $view done"
+    exit
+}
+
+# Parasitics for flat timing at the chip
+# The kit's extraction rules hold one process model, so each corner's file
+# comes from the same extraction and the timer's Liberty makes the corner.
+if {[string match spef_* $view]} {
+    set_thread_count $thread_count
+    set corner [lindex [split $view _] 1]
+    read_db $build_dir/final/tofh_core.odb
+    extract_parasitics -ext_model_file $::env(FLOW_RULES)
+    write_spef $views_dir/tofh_core_$corner.spef
     puts "stage views $view done"
     exit
 }
