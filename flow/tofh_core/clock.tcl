@@ -42,13 +42,21 @@ proc pin_arrival {iterm} {
     return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
 }
 
-# Net above the buffer that drives a net, or NULL at a port or a gate
+# Net above the buffer or inverter that drives a net, with 1 for an
+# inverter, or NULL at a port or a gate
 proc tree_parent {net} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL"} {
         return NULL
     }
-    return [[[$driver getInst] findITerm A] getNet]
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+        return [list [[[$driver getInst] findITerm A] getNet] 0]
+    }
+    if {[string match sg13g2_inv_* $master]} {
+        return [list [[[$driver getInst] findITerm A] getNet] 1]
+    }
+    return NULL
 }
 
 proc add_clock_buffer {master_name name input_net x y} {
@@ -97,16 +105,31 @@ lappend readout_sinks [list [$head findITerm A] {*}[inst_center $head]]
 set readout_sinks [lsort -integer -index 2 $readout_sinks]
 set tree_arrival [mean_arrival $readout_sinks]
 
-# Ancestors two levels above the sinks, by the number of sinks below each
+# Ancestors at least two cells above the sinks and of the sinks' own
+# polarity, by the number of sinks below each. The tree builder mixes
+# inverters into the tree, so the readout root, a buffer, may hang only on
+# a net that an even number of them separate from the sinks.
 set old_leaf_nets {}
 set ancestors {}
 foreach sink $readout_sinks {
     set net [[lindex $sink 0] getNet]
     dict set old_leaf_nets [$net getName] $net
-    set parent [tree_parent $net]
-    set ancestor [expr {$parent eq "NULL" ? "NULL" : [tree_parent $parent]}]
+    set ancestor NULL
+    set level 0
+    set inverted 0
+    set step [tree_parent $net]
+    while {$step ne "NULL"} {
+        lassign $step net inverting
+        incr level
+        set inverted [expr {$inverted ^ $inverting}]
+        if {$level >= 2 && !$inverted} {
+            set ancestor $net
+            break
+        }
+        set step [tree_parent $net]
+    }
     if {$ancestor eq "NULL"} {
-        stop_flow "[[[lindex $sink 0] getInst] getName] sits less than two buffers below its clock root"
+        stop_flow "[[[lindex $sink 0] getInst] getName] has no tree net of its polarity two cells above it"
     }
     dict incr ancestors [$ancestor getName]
 }
