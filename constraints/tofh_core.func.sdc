@@ -81,10 +81,17 @@ set_multicycle_path 1 -hold -to [get_ports irq]
 # Readout
 # At the pins the data must change 1.0 to 5.0 ns after rdo_clk. Both go
 # through the same pad, so the core's window moves by the pads' difference.
-# max 5.42 = 5.0 + 1.05 * 4.12 (data pad, rise, slow) - 0.95 * 4.12 (rdo_clk pad, rise, slow)
-set_output_delay -clock rdo_clk -max 5.42 [get_ports {rdo_data* rdo_valid}]
-# min -1.61 = -1.0 + 0.95 * 3.91 (data pad, fall, slow) - 1.05 * 4.12 (rdo_clk pad, rise, slow)
-set_output_delay -clock rdo_clk -min -1.61 [get_ports {rdo_data* rdo_valid}]
+# rdo_clk also follows the falling edge of clk_core, which the clk_core
+# input pad passes 0.60 ns later than a rising edge at slow and 0.23 ns
+# later at fast. That delays rdo_clk against the data and moves the window
+# again. Each bound takes the corner where it binds (setup at fast, hold
+# at slow).
+# max 5.19 = 5.0 + 1.05 * 4.12 (data pad, rise, slow) - 0.95 * 4.12 (rdo_clk pad, rise, slow)
+#          - (0.95 * 0.30 (clk_core pad, fall, fast) - 1.05 * 0.05 (clk_core pad, rise, fast))
+set_output_delay -clock rdo_clk -max 5.19 [get_ports {rdo_data* rdo_valid}]
+# min -2.21 = -1.0 + 0.95 * 3.91 (data pad, fall, slow) - 1.05 * 4.12 (rdo_clk pad, rise, slow)
+#           - (1.05 * 0.70 (clk_core pad, fall, slow) - 0.95 * 0.14 (clk_core pad, rise, slow))
+set_output_delay -clock rdo_clk -min -2.21 [get_ports {rdo_data* rdo_valid}]
 
 # The forwarded clock is an output as well. Its edges against the data are
 # checked through the generated clock above, and this bound keeps the port

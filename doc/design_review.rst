@@ -160,3 +160,14 @@ that exercises the case.
        registers drive their ports directly.
      - ``runs/r1_readout_window.rst``; output timing of ``rdo_*`` at both
        corners
+   * - DR-21
+     - Found by the chip's sign-off timing and flat timing: ``rdo_clk``
+       follows the falling edge of ``clk_core``, which the input pad
+       passes 0.60 ns later than a rising edge at slow. The core's budget
+       left this out, and with five delay cells the chip missed output
+       hold on ``rdo_*`` by 0.59 ns at slow.
+     - high
+     - The core's readout budget includes the pad's edge difference
+       (-2.21 to 5.19 ns at the core pin), and the delay line has three
+       long cells and one short one.
+     - ``runs/r2_readout_pad_edge.rst``; chip sign-off slack, flat timing

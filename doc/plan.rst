@@ -318,16 +318,24 @@ output registers and the ``rdo_clk`` driver share one clock leaf beside
 the east pins.
 
 The registers launch on the rising edge of ``clk_core``, and ``rdo_clk``
-is ``clk_core`` inverted, gated and delayed by five delay cells, so it
-rises half a cycle plus the clock path's delay ``c`` after the launch. The
-data therefore change ``5 + q - c`` ns after the previous ``rdo_clk``
-edge, with ``q`` the registers' clock-to-output. Setup at the pins needs
+is ``clk_core`` inverted, gated and delayed by four delay cells (three
+``sg13g2_dlygate4sd3_1`` and one ``sg13g2_dlygate4sd1_1``), so it rises
+half a cycle plus the clock path's delay ``c`` after the launch. The data
+therefore change ``5 + q - c`` ns after the previous ``rdo_clk`` edge,
+with ``q`` the registers' clock-to-output. Setup at the pins needs
 ``c - q`` at least about 0.7 ns at every corner, which binds at fast, and
-hold needs ``c - q`` at most about 3.3 ns, which binds at slow. Five
-delay cells give ``c`` of about 1.3 ns at fast and 3.1 ns at slow. A delay
-in the data path instead cannot meet both corners, because the delay
-cells are 2.3 times slower at slow than at fast (see the design review,
-DR-20).
+hold needs ``c - q`` at most about 3.3 ns, which binds at slow. A delay in
+the data path instead cannot meet both corners, because the delay cells
+are 2.3 times slower at slow than at fast (see the design review, DR-20).
+
+Note that ``c`` starts at the ``clk_core`` pad. The input pad passes a
+falling edge 0.60 ns later than a rising one at slow and 0.23 ns later at
+fast, and ``rdo_clk`` follows the falling edge, so the pad adds to ``c``.
+Five delay cells met the core's budget without this term and missed the
+chip's output hold by 0.59 ns at slow (DR-21). The core's readout budget
+now includes the term, and the fifth cell is gone and a short cell
+replaces one long one, which moves ``c`` by about 0.8 ns at slow and
+0.35 ns at fast.
 
 Test
 ----

@@ -1,6 +1,7 @@
 // Forwarded readout clock: inverted clk_core through a clock gate and delay cells
 module tofh_clock_forward #(
-    parameter int DELAY_STAGES = 5
+    parameter int LONG_DELAY_STAGES = 3,
+    parameter int SHORT_DELAY_STAGES = 1
 ) (
     input  logic clk,
     input  logic enable,
@@ -24,7 +25,8 @@ module tofh_clock_forward #(
     );
 
     tofh_delay_line #(
-        .STAGES (DELAY_STAGES)
+        .LONG_STAGES  (LONG_DELAY_STAGES),
+        .SHORT_STAGES (SHORT_DELAY_STAGES)
     ) u_delay (
         .data_in  (clk_gated),
         .data_out (clk_out)

@@ -7,7 +7,8 @@
 // in the data path instead cannot meet both, because the delay cells slow
 // down 2.3 times from the fast to the slow corner.
 module tofh_readout_output #(
-    parameter int CLOCK_DELAY_STAGES = 5
+    parameter int CLOCK_LONG_STAGES = 3,
+    parameter int CLOCK_SHORT_STAGES = 1
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -35,7 +36,8 @@ module tofh_readout_output #(
     // cycle late, after clk_core's falling edge, against the scan outputs'
     // strobe.
     tofh_clock_forward #(
-        .DELAY_STAGES (CLOCK_DELAY_STAGES)
+        .LONG_DELAY_STAGES  (CLOCK_LONG_STAGES),
+        .SHORT_DELAY_STAGES (CLOCK_SHORT_STAGES)
     ) u_rdo_clock (
         .clk         (clk),
         .enable      (clock_enable && !test_mode),

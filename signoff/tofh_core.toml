@@ -54,7 +54,7 @@ against = "pin"
 [[timing.port]]
 name = ["rdo_data*", "rdo_valid"]
 modes = ["func"]
-output_ns = [-1.61, 5.42]
+output_ns = [-2.21, 5.19]
 against = "pin"
 
 [[timing.port]]
