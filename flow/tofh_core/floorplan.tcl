@@ -31,11 +31,10 @@ if {[llength $fifo] != 1 || [llength $banks] != 8} {
 }
 
 # Core size
-# Each flop will grow into its scan twin, and the tree and repair buffers
-# come on top, so the core is sized for the cell area after both. The
-# first netlist has 0.382 mm2 of cells, 0.457 with scan and 0.537 with
-# tree and repair, so (0.537 + 2.264) / 0.52 gives 5.39 mm2, a core of
-# about 2,325 um square.
+# The outline is fixed since RTL freeze. 52% utilization of the routed cell
+# area of run T2 (0.665 mm2) and the macros (2.264 mm2) gives 5.634 mm2, a
+# core of 2,373.5 um square. The netlist's own estimate (every flop as its
+# scan twin, then the tree and repair growth) is printed beside it.
 set dbu [$block getDbUnitsPerMicron]
 proc master_area {master} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -57,7 +56,6 @@ foreach inst [$block getInsts] {
     }
 }
 set planned_cell_area [expr {($cell_area + $scan_area) * $tree_repair_growth}]
-set core_side [expr {sqrt(($planned_cell_area + $macro_area) / ($utilization_target / 100.0))}]
 
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite CoreSite]

@@ -12,6 +12,7 @@ set delay_cell_pattern sg13g2_dlygate*
 
 # floorplan
 set utilization_target 52
+set core_side 2373.5
 # clock tree and repair add 15 to 20% to the cell area
 set tree_repair_growth 1.175
 set core_margin 10
