@@ -93,3 +93,69 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Scan
+# The chains and their lockup latches are stitched after the first global
+# placement, so the synthesized netlist has neither. Each lockup latch
+# holds the last bit of a chain segment for half a shift cycle where the
+# chain changes clock branch.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between chain segments on different clock branches"
+
+[[inserted]]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "scan chains and lockup latches are stitched in the layout flow after the first global placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_reset.u_core_reset_sync.stage*", "u_clock_reset.u_link_reset_sync.stage*",
+      "u_clock_reset.u_spi_reset_sync.stage*"]
+modes = ["func"]
+reason = "rst_n asserts at once in every domain and each synchronizer releases it on its own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n"]
+to = ["u_clock_reset.u_link_rst_sync_core.stage1", "u_clock_reset.u_link_rst_sync_link.stage1"]
+modes = ["func"]
+reason = "link_rst_n reaches clk_link and clk_core through a plain two-stage synchronizer in each"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_regfile.u_select_sync.stage1"]
+reason = "spi_cs_n is an asynchronous pin, sampled in clk_core to see the frame boundary"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_event_fifo.read_gray", "u_event_fifo.write_gray", "u_link_rx.drop_count_gray"]
+reason = "Gray-coded FIFO pointers and dropped-word count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_event_fifo.read_ready", "u_link_rx.receiver_ready", "u_regfile.acknowledge_toggle",
+        "u_spi_target.request_toggle"]
+reason = "single-bit ready flags and the SPI request and acknowledge toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi_target.request_address", "u_spi_target.request_data", "u_spi_target.request_write"]
+reason = "the SPI request is held still from before its toggle leaves until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.read_data"]
+to = ["u_spi_target.miso_shift"]
+reason = "read data are held still, and loaded into the shift register only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_spi_target.miso_shift", "u_spi_target.shift_data", "u_spi_target.edge_count"]
+modes = ["func"]
+reason = "rst_n clears the SPI shift register and edge counter together with spi_cs_n high; a frame that runs when rst_n rises is ignored, because the core takes no request before it has seen spi_cs_n high, and a later frame releases them on spi_cs_n, timed as recovery and removal against spi_sck"
