@@ -457,10 +457,30 @@ utilization-bad: $(CORE_FINAL)/tofh_core.def
 	fi; \
 	echo "utilization-bad: the hold share limit of 0.1% failed"
 
+# Sign-off of both levels
+# Every level from its sources to GDS and views, the sign-off command on
+# the core and then on the chip, and the project's own checks. Every step
+# runs, and the target fails at the end if a verdict is FAIL or an own
+# check fails.
+OWN_CHECKS := scan-shift clock-report chip-clock-report flat-timing reset-xcheck electromigration utilization
+
+.PHONY: signoff own-checks
+
+signoff:
+	$(MAKE) final views chip-final pad-list
+	status=0; \
+	signoff run signoff/tofh_core.toml || status=1; \
+	signoff run signoff/tofh_chip.toml || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
+
 # Continuous integration
-# The specification's function checks on both levels, the core's flow
-# through placement with its floorplan check, the equivalence of that
-# flow's netlist with the RTL, and the early sign-off of both levels.
+# The specification's function checks on both levels (with mutants and,
+# since RTL freeze, coverage on the core), the core's flow through
+# placement with its floorplan check, the equivalence of that flow's
+# netlist with the RTL, and the early sign-off of both levels.
 CI_OUT := build/ci
 
 .PHONY: ci ci-model ci-function ci-early
@@ -477,7 +497,7 @@ ci-model:
 	@echo "ci-model: the spread check rejects the plain hash"
 
 ci-function:
-	signoff run signoff/tofh_core.toml --only lock,design,bench,mutants --out $(CI_OUT)/core_function
+	signoff run signoff/tofh_core.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/core_function
 	signoff run signoff/tofh_chip.toml --only lock,design,bench --out $(CI_OUT)/chip_function
 
 ci-early: place chip-synth
