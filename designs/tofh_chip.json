@@ -81,7 +81,8 @@
       "+test=fifo",
       "+test=link_reset",
       "+test=resets",
-      "+test=readout"
+      "+test=readout",
+      "+test=queues"
     ],
     "timescale": "1ns/1ps"
   },

@@ -295,6 +295,7 @@ module tofh_tb;
             "link_reset": run_link_reset();
             "resets": run_resets();
             "readout": run_readout();
+            "queues": run_queues();
             default: fail($sformatf("unknown run %s", test_name));
         endcase
         finish_run();
@@ -1479,6 +1480,117 @@ module tofh_tb;
         check_counters("merges into waiting entries");
         quiet_readout("bank spread final readout");
         check_counters("banks end");
+    endtask
+
+    // Queue run
+    // Hits go to one bank at a time during a readout. The readout takes the
+    // bank's slot once every 16 cycles, so distinct counters pile up in its
+    // queue until the router runs out of credit. With 16 entries, a round that
+    // allocates 16k + 1 entries moves the merged counter on by one entry, so
+    // 16 rounds give every entry its merges. The credit loop holds a queue at
+    // 13 or 14 entries, so no entry waits long enough to merge 16 hits.
+    task automatic run_queues();
+        wait_ready();
+        standard_setup();
+        set_acquire(1'b1);
+        send(trigger_word(15'd100));
+        drain(20);
+
+        for (int bank = 0; bank < 8; bank++) begin
+            if (bank % 3 == 0) begin
+                start_readout();
+                wait_frame_started("queue merges");
+            end
+            build_bank_list(bank, 32);
+            merge_words();
+            while (link.pending() > 0) @(posedge clk_link);
+            if (!sb.in_frame) fail($sformatf("the merges in bank %0d ended after the readout frame", bank));
+            if (bank % 3 == 2 || bank == 7) wait_readout_done("queue merges");
+        end
+        drain(1300);
+        check_counters("queue merges");
+
+        queue_drains(640);
+        drain(1300);
+        check_counters("queue drains");
+        quiet_readout("queues final readout");
+        check_counters("queues end");
+    endtask
+
+    // Merges for one bank
+    function automatic void merge_words();
+        logic [12:0] merged;
+
+        // Fill
+        repeat (240) send(hit_for_counter(next_bank_counter()));
+
+        // Three hits per entry
+        for (int round = 0; round < 20; round++) begin
+            repeat (32) send(hit_for_counter(next_bank_counter()));
+            merged = next_bank_counter();
+            repeat (3) send(hit_for_counter(merged));
+        end
+
+        // Ten hits per entry
+        for (int round = 0; round < 18; round++) begin
+            repeat (144) send(hit_for_counter(next_bank_counter()));
+            merged = next_bank_counter();
+            repeat (10) send(hit_for_counter(merged));
+        end
+
+        // The FIFO filled while the router waited for credit
+        link.push_idle(300);
+    endfunction
+
+    // Counter at a bank address
+    function automatic logic [12:0] counter_at(input int bank, input int address);
+        logic [3:0] sx;
+        logic [3:0] sy;
+        logic [2:0] low_bits;
+        sy = 4'(address >> 6);
+        sx = 4'(address >> 2);
+        low_bits = 3'(bank) ^ sx[2:0] ^ {sy[1:0], sy[2]};
+        return {sy, sx, 2'(address), low_bits};
+    endfunction
+
+    // Queue drains timed against the readout
+    // Bursts of 33 to 56 hits take at least two readout slots of their bank,
+    // so two or more entries are left to drain when the burst moves on to the
+    // next bank. The last hit of a burst goes to a counter that the readout
+    // reaches about 180 cycles later, well before the next burst to that bank.
+    // A write still held in its entry then shows as a missing count, because
+    // the window of the model is narrowed to 100 cycles while no bank is full
+    // and an idle slot after each burst keeps the FIFO from building up.
+    task automatic queue_drains(input int rounds);
+        int          bank;
+        int          length;
+        int          target;
+        int          address [0:7];
+        logic [12:0] last;
+        sb.window_ns = 100.0 * core_period_ns;
+        address = '{0, 0, 0, 0, 0, 0, 0, 0};
+        for (int round = 0; round < rounds; round++) begin
+            bank = round % 8;
+            while (link.pending() > 8) @(posedge clk_link);
+            if (!sb.in_frame || sb.frame_position > 7900) begin
+                while (link.pending() > 0) @(posedge clk_link);
+                wait_readout_done("queue drains");
+                start_readout();
+                wait_frame_started("queue drains");
+            end
+            length = 33 + $urandom_range(23);
+            for (int hit = 1; hit < length; hit++) begin
+                send(hit_for_counter(counter_at(bank, address[bank])));
+                address[bank] = (address[bank] + 37) % 1024;
+            end
+            target = sb.frame_position + (link.pending() + 180) / 2;
+            for (last = 13'(target); bank_of(last) != bank; last++);
+            send(hit_for_counter(last));
+            link.push_idle(1);
+        end
+        while (link.pending() > 0) @(posedge clk_link);
+        wait_readout_done("queue drains");
+        sb.window_ns = window_ns;
     endtask
 
     // FIFO run
