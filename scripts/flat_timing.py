@@ -75,7 +75,8 @@ def run_session(arguments, mode, corner, folder):
 def read_summary(path):
     """Reads one session's summary. Every line must parse, and the file must
     end with its closing line."""
-    result = {"paths": {"setup": {}, "hold": {}}, "ports": {"setup": {}, "hold": {}}, "unconstrained": []}
+    result = {"paths": {"setup": {}, "hold": {}}, "ports": {"setup": {}, "hold": {}}, "unconstrained": [],
+              "clock_outputs": []}
     lines = path.read_text().splitlines()
     if not lines or lines[-1] != "end":
         raise ValueError(f"{path} is cut short")
@@ -93,6 +94,8 @@ def read_summary(path):
         elif kind == "unconstrained" and len(fields) == 3:
             result["unconstrained"].append({"endpoint": fields[1],
                                             "bound": None if fields[2] == "-" else float(fields[2])})
+        elif kind == "clock_output" and len(fields) == 2:
+            result["clock_outputs"].append(fields[1])
         elif kind == "seconds" and len(fields) == 3:
             result["load_seconds"], result["seconds"] = float(fields[1]), float(fields[2])
         elif kind in ("corner", "constraints", "core_exceptions") and len(fields) == 2:
@@ -150,7 +153,7 @@ def main():
             failures.append(f"{mode} {corner}: {error}")
 
     lines = ["Flat timing of tofh_chip with tofh_core (u_core): worst slack per path group, ns",
-             "limits: setup and hold at least 0 in every session, no unconstrained endpoint", ""]
+             "limits: setup and hold at least 0 in every session, every endpoint bounded by a clock or a set_max_delay", ""]
     header = f"{'mode':6} {'corner':6} {'group':14} {'setup':>8} {'hold':>8}  worst setup path | worst hold path"
     lines.append(header)
     for (mode, corner), result in results.items():
@@ -168,10 +171,20 @@ def main():
                     failures.append(f"{mode} {corner}: {check} {entry['slack']:.3f} ns in group {group} "
                                     f"at {entry['missing']} endpoints, worst {entry['from']} ({entry['launch']}) "
                                     f"to {entry['to']} ({entry['capture']})")
+        # The first stage of a synchronizer on an asynchronous pin has no
+        # clocked check, only the maximum delay from the pin, as in each
+        # level's own constraints. It passes on that bound.
+        for port in result["clock_outputs"]:
+            lines.append(f"{mode:6} {corner:6} forwarded clock, the data outputs' reference: {port}")
         for endpoint in result["unconstrained"]:
-            note = ("nothing bounds it" if endpoint["bound"] is None
-                    else f"only a set_max_delay bounds it, slack {endpoint['bound']:.3f} ns")
-            failures.append(f"{mode} {corner}: unconstrained endpoint {endpoint['endpoint']} ({note})")
+            if endpoint["bound"] is None:
+                failures.append(f"{mode} {corner}: unconstrained endpoint {endpoint['endpoint']} (nothing bounds it)")
+            elif endpoint["bound"] < 0:
+                failures.append(f"{mode} {corner}: {endpoint['endpoint']} misses its set_max_delay by "
+                                f"{-endpoint['bound']:.3f} ns")
+            else:
+                lines.append(f"{mode:6} {corner:6} bounded by set_max_delay alone: {endpoint['endpoint']} "
+                             f"(slack {endpoint['bound']:.3f} ns)")
     lines.append("")
 
     lines.append("Chip ports: worst flat path from the data inputs and to the outputs")

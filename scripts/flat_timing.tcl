@@ -104,8 +104,21 @@ if {[regexp {There (?:is|are) (\d+) unconstrained endpoint} $output -> count] &&
     stop_flow "check_setup counts $count unconstrained endpoints but lists [llength $unconstrained]"
 }
 # A set_max_delay alone may still bound such an endpoint, which the report
-# tells apart.
+# tells apart. An output port that is the source of a clock is the
+# forwarded clock, which the data outputs are timed against.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        if {[get_ports -quiet [get_full_name $source]] ne ""} {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+}
 foreach name $unconstrained {
+    if {$name in $clock_ports} {
+        puts $channel "clock_output\t$name"
+        continue
+    }
     set object [get_pins -quiet $name]
     if {$object eq ""} {
         set object [get_ports -quiet $name]
