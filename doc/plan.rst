@@ -203,9 +203,6 @@ valid flag.
 Floorplan
 ---------
 
-The figures in this section are estimates until RTL freeze, when the
-outline is fixed from the measured cell area.
-
 Core and die size
 ~~~~~~~~~~~~~~~~~
 
@@ -216,6 +213,30 @@ With ``A_cell`` the standard-cell area after scan, tree and repair and
 of seal ring offset, 70 um of bond pad, 180 um of I/O cell and about 40 um
 of chip power ring, 360 um per side, so the die is 3,090 to 3,170 um
 square. 24 pads of 80 um fit on a side at about 110 um pitch.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at commit ``0cfd17d``. The routed core of that RTL
+(run T2) has 0.665 mm2 of standard cells, so 52% utilization gives a
+core of 5.634 mm2. The outline built into both levels' floorplans since
+then is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - core (um)
+     - die (um)
+   * - ``tofh_core``
+     - 2,374.08 x 2,373.84 (628 rows)
+     - 2,396.52 square
+   * - ``tofh_chip``
+     - the core block, 2,396.52 square
+     - 3,117 square
+
+A later change of the RTL needs a reason from a report, a review finding
+or a failing test, and is listed in the run table.
 
 Placement
 ~~~~~~~~~
