@@ -80,6 +80,19 @@ name = "shift"
 sdc = ["constraints/tofh_chip.shift.sdc"]
 corners = ["shift_slow_1p08V_125C", "shift_fast_1p32V_m40C"]
 
+# Supply pads
+# The core ring is fed where the pad ring's own rails join it, next to the
+# supply pads of the west and east sides. The VDD pads there are joined
+# through their neighbours' stubs, the VSS pads through their own. The north
+# and south supply pads reach the ring only through the pad ring's rails,
+# which sign-off does not model, so they are left out as sources. The points
+# lie on the TopMetal2 stubs that the chip's grid stage draws, and must move
+# with the pads when the die changes size.
+[power]
+sources.VDD = [["TopMetal2", 316.0, 1693.0], ["TopMetal2", 316.0, 1900.0],
+               ["TopMetal2", 2801.0, 1693.0], ["TopMetal2", 2801.0, 1900.0]]
+sources.VSS = [["TopMetal2", 317.5, 1203.7], ["TopMetal2", 2799.5, 1203.7]]
+
 # Every output drives 10 pF on the board through a 30 mA pad. Its Liberty
 # limits (2.6 pF and 2.5 ns) lie below that load, although its tables reach
 # it, and no pad of the kit meets the board load within its limits.

@@ -13,6 +13,9 @@ set markers [count_route_violations $build_dir/final/drc.rpt]
 # inputs are judged here.
 set antenna_violations [check_antennas -report_file $build_dir/final/antenna.rpt]
 puts "finished chip: $markers router markers, $antenna_violations antenna violations"
+if {$markers || $antenna_violations} {
+    stop_flow "the finished chip has $markers router markers and $antenna_violations antenna violations"
+}
 
 file mkdir $build_dir/final
 write_verilog $build_dir/final/$design.v

@@ -228,4 +228,22 @@ connect_by_abutment
 place_bondpad -bond $bond_pad_master -offset $bond_pad_offset $placed_pads
 remove_io_rows
 
+# The pad placer draws every port on the bond pad's TopMetal2. The bond pad
+# carries each metal from Metal2 up, so a signal port is drawn again on its
+# Metal5 plate, because TopMetal1 and TopMetal2 are kept for the supplies.
+set port_layer [[ord::get_db_tech] findLayer $signal_layer_max]
+foreach port [$block getBTerms] {
+    if {[$port getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach pin [$port getBPins] {
+        set moved [odb::dbBPin_create $port]
+        foreach box [$pin getBoxes] {
+            odb::dbBox_create $moved $port_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+        $moved setPlacementStatus FIRM
+        odb::dbBPin_destroy $pin
+    }
+}
+
 end_stage $build_dir/floorplan floorplan

@@ -205,11 +205,18 @@ def main():
     # Metals
     # Metal1 to Metal5 take 3 um squares on a 4.2 um pitch, 1.2 um from other
     # metal, and then 1 um squares on a 1.45 um pitch in what is left, 0.45 um
-    # from other metal. TopMetal1 and TopMetal2 take 8 um squares on an 11 um
-    # pitch, 3 um from other metal.
+    # from other metal. Metal1 and Metal2 get three rounds of the small
+    # squares, since one grid misses most strips between the cell rails and
+    # between wires. With one round, the core's logic columns stayed under
+    # the local density of 25% on Metal1, and so did one 800 um window of the
+    # core on Metal2 (24.5%). Metal3 to Metal5 passed with one round, and
+    # each round costs minutes. TopMetal1 and TopMetal2 take 8 um squares on
+    # an 11 um pitch, 3 um from other metal.
     for name, number in METALS.items():
-        top_metal = name.startswith("TopMetal")
-        passes = [(8.0, 11.0, 3.0, 1)] if top_metal else [(3.0, 4.2, 1.2, 1), (1.0, 1.45, 0.45, 3)]
+        if name.startswith("TopMetal"):
+            passes = [(8.0, 11.0, 3.0, 1)]
+        else:
+            passes = [(3.0, 4.2, 1.2, 1), (1.0, 1.45, 0.45, 3 if name in ("Metal1", "Metal2") else 1)]
         skipped = set()
         memory_keep_out = db.Region()
         if name in ("Metal1", "Metal2", "Metal3", "Metal4"):
