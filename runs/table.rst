@@ -75,6 +75,28 @@ figure.
      - 207,159 components with fill
      - 670,258 without fill
      - ``t1_first_route.rst``
+   * - T2
+     - DR-21 RTL (frozen, ``0cfd17d``), outline still from the netlist
+     - routed, fill, GDS, views; own checks
+     - +0.115 (flow, fast)
+     - 0
+     - +0.100 (flow, fast)
+     - 0
+     - 0
+     - 31,678 logic cells
+     - 665,442 (51.81%)
+     - ``r2_readout_pad_edge.rst``
+   * - T3
+     - T2 with the frozen outline (core 2,374 um)
+     - routed, fill, GDS, views; whole sign-off
+     - +0.112 (flow, fast)
+     - 0
+     - +0.100 (flow, fast)
+     - 0
+     - 0
+     - 31,731 logic cells
+     - 668,762 (52.04%)
+     - ``t3_signoff.rst``
    * - C1 (chip)
      - pads and an earlier core
      - pad ring, grid, routing, seal ring and fill

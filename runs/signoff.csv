@@ -1,0 +1,17 @@
+name,figure,value
+tofh_core,bench_burst_throughput_pct,100
+tofh_core,bench_latency_max_cycles,14
+tofh_core,cell_area_um2,668790
+tofh_core,core_area_um2,5.63569e+06
+tofh_core,die_area_um2,5.74331e+06
+tofh_core,excepted_endpoints,14580
+tofh_core,exceptions,29
+tofh_core,hold_slack_ns,0.100777
+tofh_core,max_delays_ns,10
+tofh_core,multicycles,3
+tofh_core,period_ns,10
+tofh_core,power_mw,24.7495
+tofh_core,setup_slack_ns,0.150628
+tofh_core,synth_cells,21934
+tofh_core,timed_endpoints,40906
+tofh_core,wire_length_um,2.19732e+06
