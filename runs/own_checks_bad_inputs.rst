@@ -28,3 +28,25 @@ others are make targets, and CI runs the first three of them.
    * - scan shift simulation (``scripts/scan_shift_sim.py``)
      - chain 3 cut in a copy of the netlist
      - chain 3 fails and the other seven pass (``make scan-shift-broken``)
+   * - flat timing (``scripts/flat_timing.py``)
+     - the chip's parasitics given as the core's, and the chip's
+       constraints with ``link_data*`` misspelled
+     - ``parasitics ... describe tofh_chip, not tofh_core`` and
+       ``constraints that match nothing``; exits 1 (``make flat-timing-bad``)
+   * - clock report from the pad (``scripts/clock_report.py --level chip``)
+     - a skew limit of 0.1 ns
+     - ``FAIL slow: skew 0.270 ns over 0.10 ns``; exits 1
+       (``make chip-clock-report-bad``)
+   * - four-state reset simulation (``scripts/reset_xcheck.py``)
+     - the reset of ``u_readout.walk_active`` tied off in a copy of the
+       netlist
+     - ``50 controls unknown or wrong after reset``, among them
+       ``rdo_valid``; exits 1 (``make reset-xcheck-bad``)
+   * - electromigration (``scripts/electromigration.py``)
+     - sign-off's currents scaled by 1,000
+     - ``FAIL ... segments or vias over the limit`` (115,060 on run T3); exits 1
+       (``make electromigration-bad``)
+   * - utilization and hold share (``scripts/utilization.py``)
+     - a hold-buffer limit of 0.1%
+     - ``FAIL hold buffers take ... over 0.1%``; exits 1
+       (``make utilization-bad``)

@@ -88,10 +88,10 @@ figure.
      - ``r2_readout_pad_edge.rst``
    * - T3
      - T2 with the frozen outline (core 2,374 um)
-     - routed, fill, GDS, views; whole sign-off
-     - +0.112 (flow, fast)
+     - routed, fill, GDS, views; whole sign-off OPEN (general mutant draw)
+     - +0.151 (sign-off, every mode and corner)
      - 0
-     - +0.100 (flow, fast)
+     - +0.101 (sign-off)
      - 0
      - 0
      - 31,731 logic cells
