@@ -100,3 +100,12 @@ sources.VSS = [["TopMetal2", 317.5, 1203.7], ["TopMetal2", 2799.5, 1203.7]]
 name = ["u_pad_rdo_clk/pad", "u_pad_rdo_valid/pad", "g_pad_rdo_data*.u_pad/pad", "u_pad_spi_miso/pad",
         "u_pad_irq/pad"]
 reason = "the board's 10 pF lies above the 30 mA pad's Liberty limits of 2.6 pF and 2.5 ns, though within its tables, and no output pad of the kit has a higher limit"
+
+# Clock-domain crossings
+# The resets enter the core block, whose own sign-off checks the
+# synchronizers behind its pins; the chip sees only the block's boundary.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "link_rst_n"]
+to = ["u_core.rst_n", "u_core.link_rst_n"]
+reason = "asynchronous resets into the core block, whose reset and link reset synchronizers pass the core's own crossings check"
