@@ -73,3 +73,46 @@ The project's own checks on the same layout all pass: flat timing of
 both levels, the clock report from the pad (2.54 ns insertion and
 0.270 ns skew at slow), scan shift through all eight chains, the
 four-state reset simulation, electromigration and utilization.
+
+Chip
+----
+
+The chip was rebuilt on the T3 core (die 3,117 um square) and its whole
+run started after the core's. These lines were read while its DRC was
+still running; the verdict is not in this record::
+
+    PASS  slack        30 of 30 items passed
+    PASS  lvs          24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    FAIL  antenna      fail nets: 7 nets break an antenna rule: _022_ on Metal4 at
+                       u_core/link_data[0] (ratio 979.52, at most 200.00), ...
+    FAIL  crossings    fail unlisted/func: 2 crossings with no [[crossing]] entry:
+                       link_rst_n ... to u_core.link_rst_n, rst_n ... to u_core.rst_n
+    FAIL  gatesim      0 of 20 items passed
+                       fail synth/test=workload: fails from seed3: BENCH FAIL 116.0 ns:
+                       power-on reset: outputs during reset are ... spi_miso 1 ...
+    FAIL  mutants      fail all: 83.333 % (at least 85), 25 of 30 caught
+
+The chip's worst setup slack through the core's views is +0.074 ns
+(output setup on ``rdo_*`` at fast), and its worst hold +0.226 ns. Flat
+timing of both levels gives +0.218 ns and +0.100 ns.
+
+The crossings were the two resets entering the core block, whose own
+crossings check covers their synchronizers. They are now listed, and the
+check alone passes (5 of 5).
+
+The antenna faults are seven pad-to-core nets that reach the core's
+input pins on long Metal4 wires. The core's abstract LEF carries no gate
+area, so the router's own check in the chip flow passed them. The fix
+(a diode beside each of the core's inputs, or a jumper at each pin)
+needs a new core or chip layout and was not made in this run.
+
+Gate simulation fails on every run from the third random start state.
+At the chip the core is simulated as its RTL, and the SPI shift
+register's asynchronous clear (``rst_n`` and not ``spi_cs_n``) is low
+from time zero, so the RTL never sees a falling edge and ``spi_miso``
+keeps its random start value. The core's own gate-level runs from the
+same states pass, because the cells' resets act on the level. A pulse of
+``rst_n`` alone at power-on was tried and did not help, because the
+clear stays low while ``spi_cs_n`` is high. The three failures stand in
+``signoff/pending`` with their causes.
