@@ -108,3 +108,15 @@ figure.
      - 78 pads
      - -
      - ``c1_chip_trial.rst``
+   * - C2 (chip)
+     - pads and the T3 core
+     - pad ring, grid, routing, seal ring and fill; whole sign-off (DRC
+       not finished in this record)
+     - +0.074 (sign-off through the core's views), +0.218 (flat)
+     - 0
+     - +0.226 (sign-off), +0.100 (flat)
+     - 0
+     - 0 router markers, 7 antenna nets
+     - 78 pads
+     - -
+     - ``t3_signoff.rst``
