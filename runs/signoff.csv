@@ -1,4 +1,20 @@
 name,figure,value
+tofh_chip,bench_burst_throughput_pct,100
+tofh_chip,bench_latency_max_cycles,14
+tofh_chip,cell_area_um2,0
+tofh_chip,core_area_um2,9.71569e+06
+tofh_chip,die_area_um2,9.71569e+06
+tofh_chip,excepted_endpoints,21
+tofh_chip,exceptions,13
+tofh_chip,hold_slack_ns,0.225632
+tofh_chip,max_delays_ns,10
+tofh_chip,multicycles,3
+tofh_chip,period_ns,10
+tofh_chip,power_mw,42.8348
+tofh_chip,setup_slack_ns,0.073957
+tofh_chip,synth_cells,62
+tofh_chip,timed_endpoints,116
+tofh_chip,wire_length_um,30254.2
 tofh_core,bench_burst_throughput_pct,100
 tofh_core,bench_latency_max_cycles,14
 tofh_core,cell_area_um2,668790
