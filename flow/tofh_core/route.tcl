@@ -21,6 +21,33 @@ foreach {layer adjustment} $global_route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Input diodes
+# The chip's wires from the pads end on these pins, and the chip's antenna
+# check sees only the core's abstract. A diode on every input net, beside its
+# pin, goes into the abstract as diffusion area and protects the gates behind
+# it whatever length of wire the chip adds. The port nets are kept out of
+# repair from here on, so that no buffer separates a diode from its pin.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diode_count 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    set diode [odb::dbInst_create $block $diode_master ${name}_diode]
+    [$diode findITerm A] connect [$bterm getNet]
+    set pin_box [$bterm getBBox]
+    $diode setLocation [$pin_box xMin] [$pin_box yMin]
+    $diode setPlacementStatus PLACED
+    set_dont_touch [get_nets [[$bterm getNet] getName]]
+    incr diode_count
+}
+connect_supplies
+detailed_placement
+check_legal_placement
+puts "input diodes: $diode_count"
+
 # The three readout leaves are routed to one length.
 match_net_lengths [get_nets readout_clock_leaf_*] 10
 
