@@ -32,6 +32,11 @@ module tofh_spi_host (
         end
     end
 
+    // Chip select without a clock, for the power-up pulse of the bench
+    task automatic select(input bit selected);
+        spi_cs_n = !selected;
+    endtask
+
     task automatic fail(input string message);
         errors++;
         $display("BENCH FAIL %0t spi: %s", $realtime, message);

@@ -283,6 +283,7 @@ module tofh_tb;
         set_link_ratio(0.995);
         link_phase_ns = real'($urandom_range(999)) / 100.0;
         note($sformatf("run %s, seed %0d, clk_core %0.3f ns, clk_link %0.3f ns", test_name, seed, core_period_ns, link_period_ns));
+        power_up();
         clocks_running = 1'b1;
         power_on_reset();
         case (test_name)
@@ -322,6 +323,23 @@ module tofh_tb;
             fail($sformatf("%s: outputs during reset are rdo_valid %b rdo_data %h spi_miso %b irq %b rdo_clk %b, all must be 0",
                            when, rdo_valid, rdo_data, spi_miso, irq, rdo_clk));
         end
+    endtask
+
+    // The chip starts from a random state, and a supply ramp gives every
+    // asynchronous reset a falling edge. Here rst_n and link_rst_n rise and
+    // spi_cs_n falls for a moment with the clocks stopped, so that the SPI
+    // frame clear (rst_n high and spi_cs_n low) also falls when they return.
+    task automatic power_up();
+        reset_acted = 1'b1;
+        rst_n = 1'b1;
+        link_rst_n = 1'b1;
+        spi.select(1'b1);
+        #(1.0);
+        rst_n = 1'b0;
+        link_rst_n = 1'b0;
+        spi.select(1'b0);
+        #(1.0);
+        reset_acted = 1'b0;
     endtask
 
     task automatic power_on_reset();
