@@ -82,7 +82,8 @@
       "+test=link_reset",
       "+test=resets",
       "+test=readout",
-      "+test=queues"
+      "+test=queues",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_core"

@@ -525,3 +525,12 @@ asynchronous reset, and every clock gate is held open while ``scan_en`` =
 1. There are eight scan chains of about equal length. Chain i takes its
 input from ``link_data[i]`` and ends on ``rdo_data[i]``, for i = 0 to 7.
 Shift runs at 25 MHz. The SRAMs are not in the chains.
+
+With ``scan_en`` = 0 (capture) the logic works as in operation, with one
+difference at the SPI port: ``rst_n`` clears the SPI frame in place of
+``spi_cs_n``, and ``clk_core`` clocks it in place of ``spi_sck``. The first
+48 rising edges of ``clk_core`` after ``rst_n`` rises are therefore the
+edges of one SPI frame, as in the SPI section. A read of ``ID`` sent on
+``spi_mosi`` in this way returns ``ID`` on ``spi_miso``, bit 31 after edge
+16 and bit 0 after edge 47, and ``spi_miso`` is 0 after edges 1 to 15
+and 48.

@@ -78,8 +78,8 @@ Chip
 ----
 
 The chip was rebuilt on the T3 core (die 3,117 um square) and its whole
-run started after the core's. These lines were read while its DRC was
-still running; the verdict is not in this record::
+run (C2) started after the core's. It ended SIGNOFF FAIL with 25 checks
+passed, DRC among them, and four failed::
 
     PASS  slack        30 of 30 items passed
     PASS  lvs          24 of 24 items passed
@@ -92,6 +92,8 @@ still running; the verdict is not in this record::
                        fail synth/test=workload: fails from seed3: BENCH FAIL 116.0 ns:
                        power-on reset: outputs during reset are ... spi_miso 1 ...
     FAIL  mutants      fail all: 83.333 % (at least 85), 25 of 30 caught
+    SIGNOFF FAIL tofh_chip (not signed off): 25 passed; failed: mutants,
+                 gatesim, crossings, antenna
 
 The chip's worst setup slack through the core's views is +0.074 ns
 (output setup on ``rdo_*`` at fast), and its worst hold +0.226 ns. Flat
@@ -114,5 +116,11 @@ from time zero, so the RTL never sees a falling edge and ``spi_miso``
 keeps its random start value. The core's own gate-level runs from the
 same states pass, because the cells' resets act on the level. A pulse of
 ``rst_n`` alone at power-on was tried and did not help, because the
-clear stays low while ``spi_cs_n`` is high. The three failures stand in
-``signoff/pending`` with their causes.
+clear stays low while ``spi_cs_n`` is high.
+
+The GDS that the run read was rebuilt during the run, after the LVS
+check had passed on the one before, so the recorded GDS hash is that of
+the later build. The DRC reported markers on the bond pads (rule Pad.fR)
+that it does not count as violations; they were not looked into in this
+run. The antenna, gate simulation and mutant failures are taken up in
+run T4 (``t4_signoff.rst``).

@@ -37,6 +37,11 @@ module tofh_spi_host (
         spi_cs_n = !selected;
     endtask
 
+    // MOSI without a clock, for frames that clk_core clocks in test mode
+    task automatic drive_mosi(input bit value);
+        spi_mosi = value;
+    endtask
+
     task automatic fail(input string message);
         errors++;
         $display("BENCH FAIL %0t spi: %s", $realtime, message);

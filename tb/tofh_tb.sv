@@ -297,6 +297,7 @@ module tofh_tb;
             "resets": run_resets();
             "readout": run_readout();
             "queues": run_queues();
+            "test_mode": run_test_mode();
             default: fail($sformatf("unknown run %s", test_name));
         endcase
         finish_run();
@@ -1000,6 +1001,51 @@ module tofh_tb;
     endtask
 
     // SPI run
+    // Test mode capture
+    // With test_mode = 1 and scan_en = 0 the SPI target runs on clk_core and
+    // rst_n clears its frame, so the first clk_core edges after rst_n rises
+    // are the edges of one frame. A read of ID must come out on spi_miso.
+    task automatic run_test_mode();
+        logic [47:0] frame_bits;
+        logic [31:0] value;
+
+        sb.monitor_enable = 1'b0;
+        irq_check_enable = 1'b0;
+        @(posedge clk_core);
+        #(core_period_ns * 0.3);
+        rst_n = 1'b0;
+        link_rst_n = 1'b0;
+        reset_acted = 1'b1;
+        test_mode = 1'b1;
+        frame_bits = {1'b0, ID, 40'd0};
+        spi.drive_mosi(frame_bits[47]);
+        repeat (8) @(posedge clk_core);
+        #(core_period_ns * 0.3);
+        rst_n = 1'b1;
+        link_rst_n = 1'b1;
+
+        value = '0;
+        for (int edge_number = 1; edge_number <= 48; edge_number++) begin
+            @(posedge clk_core);
+            #(core_period_ns * 0.25);
+            if (edge_number < 48) begin
+                spi.drive_mosi(frame_bits[47 - edge_number]);
+            end
+            if (edge_number >= 16 && edge_number < 48) begin
+                value = {value[30:0], spi_miso};
+            end
+            else if (spi_miso !== 1'b0) begin
+                fail($sformatf("test mode: spi_miso is %b after edge %0d, outside the read data", spi_miso, edge_number));
+            end
+        end
+        if (value !== ID_VALUE) begin
+            fail($sformatf("test mode: ID reads 0x%h on spi_miso", value));
+        end
+
+        test_mode = 1'b0;
+        reset_acted = 1'b0;
+    endtask
+
     task automatic run_spi();
         logic [31:0] value;
         logic [31:0] expected;
