@@ -274,6 +274,19 @@ the core's straps from TopMetal2. The 3% static drop is shared as 1.5%
 for the chip (pads, ring and TopMetal2) and 1.5% for the core (TopMetal1
 down to the cells), about 16 mV each at 1.08 V.
 
+Antennas at the core's edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's wires from the input pads to the core run up to about 1 mm on
+Metal4, and the chip's antenna check knows only the gates that the core's
+abstract gives for each pin. Every one of the core's 42 inputs therefore
+has a diode (``sg13g2_antennanp``) beside its pin, placed before global
+routing, and the port nets are kept out of the later repair steps so
+that no buffer comes between a pin and its diode. The abstract carries
+the diode as 2.0 um2 of diffusion, which lifts the allowed ratio on those
+nets from 200 to several thousand, so the chip's wiring needs no diodes
+of its own.
+
 Budgets
 -------
 
