@@ -169,12 +169,17 @@ clock-report-bad: $(CLOCK_ARRIVALS)
 FORCE:
 
 # Picture
-picture: runs/tofh_core_placed.png
+picture: runs/tofh_core_placed.png runs/tofh_core_routed.png
 
 runs/tofh_core_placed.png: $(CORE_BUILD)/place/placed.def flow/common/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_SETTINGS=$(CORE_FLOW)/settings.tcl PICTURE_DEF=$< PICTURE_PNG=$@ \
 	    openroad -no_init -no_splash -exit flow/common/picture.tcl > $(CORE_BUILD)/place/picture.log 2>&1
+
+runs/tofh_core_routed.png: $(CORE_FINAL)/tofh_core.def flow/common/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_SETTINGS=$(CORE_FLOW)/settings.tcl PICTURE_DEF=$< PICTURE_PNG=$@ \
+	    openroad -no_init -no_splash -exit flow/common/picture.tcl > $(CORE_FINAL)/picture.log 2>&1
 
 # Floorplan and scan targets
 check-floorplan: $(CORE_BUILD)/place/placed.def
