@@ -110,8 +110,8 @@ figure.
      - ``c1_chip_trial.rst``
    * - C2 (chip)
      - pads and the T3 core
-     - pad ring, grid, routing, seal ring and fill; whole sign-off (DRC
-       not finished in this record)
+     - pad ring, grid, routing, seal ring and fill; whole sign-off FAIL
+       (antenna, gate simulation, mutants, crossings; DRC passed)
      - +0.074 (sign-off through the core's views), +0.218 (flat)
      - 0
      - +0.226 (sign-off), +0.100 (flat)
