@@ -6,28 +6,28 @@ tofh_chip,core_area_um2,9.71569e+06
 tofh_chip,die_area_um2,9.71569e+06
 tofh_chip,excepted_endpoints,21
 tofh_chip,exceptions,13
-tofh_chip,hold_slack_ns,0.225632
+tofh_chip,hold_slack_ns,0.223481
 tofh_chip,max_delays_ns,10
 tofh_chip,multicycles,3
 tofh_chip,period_ns,10
-tofh_chip,power_mw,42.8348
-tofh_chip,setup_slack_ns,0.073957
+tofh_chip,power_mw,42.8571
+tofh_chip,setup_slack_ns,0.073082
 tofh_chip,synth_cells,62
 tofh_chip,timed_endpoints,116
-tofh_chip,wire_length_um,30254.2
+tofh_chip,wire_length_um,30248.4
 tofh_core,bench_burst_throughput_pct,100
 tofh_core,bench_latency_max_cycles,14
-tofh_core,cell_area_um2,668790
+tofh_core,cell_area_um2,669165
 tofh_core,core_area_um2,5.63569e+06
 tofh_core,die_area_um2,5.74331e+06
-tofh_core,excepted_endpoints,14580
+tofh_core,excepted_endpoints,14588
 tofh_core,exceptions,29
-tofh_core,hold_slack_ns,0.100777
+tofh_core,hold_slack_ns,0.099985
 tofh_core,max_delays_ns,10
 tofh_core,multicycles,3
 tofh_core,period_ns,10
-tofh_core,power_mw,24.7495
-tofh_core,setup_slack_ns,0.150628
+tofh_core,power_mw,24.7672
+tofh_core,setup_slack_ns,0.150663
 tofh_core,synth_cells,21934
-tofh_core,timed_endpoints,40906
-tofh_core,wire_length_um,2.19732e+06
+tofh_core,timed_endpoints,40910
+tofh_core,wire_length_um,2.19683e+06

@@ -120,3 +120,26 @@ figure.
      - 78 pads
      - -
      - ``t3_signoff.rst``
+   * - T4
+     - T3 with a diode at each core input; bench power-up and
+       ``test=test_mode``
+     - routed, fill, GDS, views; whole sign-off PASS
+     - +0.151 (sign-off, every mode and corner)
+     - 0
+     - +0.100 (sign-off)
+     - 0
+     - 0
+     - 31,743 logic cells
+     - 668,931 (52.04%)
+     - ``t4_signoff.rst``
+   * - C3 (chip)
+     - pads and the T4 core
+     - pad ring, grid, routing, seal ring and fill; whole sign-off PASS
+     - +0.073 (sign-off through the core's views), +0.217 (flat)
+     - 0
+     - +0.223 (sign-off), +0.101 (flat)
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 78 pads
+     - -
+     - ``t4_signoff.rst``

@@ -1,0 +1,181 @@
+T4: input diodes, bench power-up and test-mode run; both levels signed off
+==========================================================================
+
+Run T4 is the frozen RTL (commit ``0cfd17d``) on the frozen outline, as
+in run T3, with three changes taken from the failures of the chip's
+whole run C2. The RTL is unchanged. Both levels were built from a clean
+build folder by ``make final views chip-final`` and signed off with
+``signoff run --record``, the core first and then the chip.
+
+Causes and fixes
+----------------
+
+Antennas at the chip. Run C2 failed the antenna check on seven
+pad-to-core nets::
+
+    FAIL  antenna      fail nets: 7 nets break an antenna rule: _022_ on Metal4 at
+                       u_core/link_data[0] (ratio 979.52, at most 200.00), ...
+
+The core's abstract gives each input pin the gate area of its port
+buffer and no diode, so the chip's Metal4 wires of up to 1 mm from the
+pads count against 0.1 to 0.3 um2 of gate. The core's route stage now
+places a diode (``sg13g2_antennanp``) beside each of its 42 inputs
+before global routing and keeps the port nets out of later repair. A
+first attempt placed them in the placement stage, where the clock tree
+builder and the timing repair moved six of them off their port nets
+(one ended on a clock leaf net). Placed before global routing, every
+input pin carries ``ANTENNADIFFAREA 2.015400`` in the abstract, and the
+chip's antenna check passes with the chip's wiring unchanged.
+
+Gate simulation of the chip. Run C2 failed every run from the third
+random start, because the SPI frame clear (``rst_n`` high and
+``spi_cs_n`` low) was low from time zero and the core, simulated as
+RTL there, never saw it fall. The bench now gives every asynchronous
+reset a falling edge at power-up: ``rst_n`` and ``link_rst_n`` rise and
+``spi_cs_n`` falls for 1 ns with the clocks stopped, and then all three
+return before the power-on reset. The chip's gate simulation check alone
+then passed all 20 runs.
+
+General mutant draw. The draw stood at 25 of 30 (26 needed). One
+survivor, the frame reset mux's test input stuck low, acts only in test
+mode. The interface specification now says what the SPI port does in
+scan capture (``rst_n`` clears the frame and ``clk_core`` clocks it, so
+one frame follows each reset), and the new bench run ``test=test_mode``
+reads ``ID`` that way and checks ``spi_miso`` after every edge. On a
+copy of the RTL with that mutation it fails with ``ID reads 0x00000000``,
+and the draw is now 26 of 30.
+
+Core
+----
+
+The whole run took 32 minutes and ended::
+
+    PASS  mutants      all: 86.667 % (at least 85), 26 of 30 caught;
+                       control: 90 % (at least 70), 18 of 20 caught
+    PASS  drc          3 of 3 items passed, 1942 s
+    SIGNOFF PASS tofh_core: 29 passed; not applicable: frozen, rebuilt,
+                 levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (core)
+     - T3
+     - T4
+   * - setup slack, worst of func and shift at slow, typical and fast
+     - +0.151 ns
+     - +0.151 ns
+   * - hold slack, worst
+     - +0.101 ns
+     - +0.100 ns
+   * - static IR drop (VSS, the worse rail)
+     - 0.06%
+     - 0.06%
+   * - power, workload run, typical corner
+     - 24.7 mW
+     - 24.8 mW
+   * - cell area
+     - 668,790 um2
+     - 669,165 um2
+   * - coverage, lines and branches
+     - 100%, 99.6%
+     - 100%, 99.6%
+   * - mutants, general and control draws
+     - 25 of 30, 18 of 20
+     - 26 of 30, 18 of 20
+   * - DC electromigration, worst share of the LEF limit
+     - 13%
+     - 10.9% (Metal1)
+
+While the run was reading its inputs, the core's stages were rebuilt once
+from the same sources by a forced make call. The rebuilt database and
+DEF have the same SHA-256 as the ones that the GDS and the views were
+made from, so the run read one layout throughout.
+
+Mutants that survive
+~~~~~~~~~~~~~~~~~~~~
+
+Four of the general draw and two of the control draw survive. None was
+shown at the pins by a test, and each is listed here as a weakness of
+the bench, with the reason why we did not find a legal test that shows
+it.
+
+* 6 and 12 drop the asynchronous reset of the readout's half select and
+  of an event counter's increment register. Both load their reset value
+  on the first ``clk_core`` edge of a reset, which must last eight, and
+  their outputs reach the pins only through registers that the reset
+  holds.
+* 15 takes the front end out of ``STATUS.idle``. The front end empties
+  within nine cycles of ``acquire`` = 0, and the next status read over
+  SPI at 25 MHz comes at least 37 cycles later.
+* 24 holds the link reset's clk_core copy low, which leaves out the
+  FIFO's read-side flush. The read side is still reset through its own
+  synchronizer, and the one more word that can then be popped after a
+  link reset lies within the three cycles that the specification
+  allows.
+* 97 needs a queue entry count of 16, which the router's credit loop
+  never lets a queue reach, and 111 only costs a few cycles of queue wait
+  for contended hits, which the specification does not bound exactly.
+
+Chip
+----
+
+The chip (die 3,117 um square, run C3) was rebuilt on the T4 core with
+its own stages unchanged. The whole run took 44 minutes, DRC most of it, and
+ended::
+
+    PASS  antenna      1 of 1 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  mutants      all: 86.667 % (at least 85), 26 of 30 caught;
+                       control: 100 % (at least 70), 20 of 20 caught
+    PASS  drc          3 of 3 items passed, 2616 s
+    PASS  levels       tofh_core: build/signoff/tofh_core/report.json says PASS
+    SIGNOFF PASS tofh_chip: 30 passed; not applicable: frozen, rebuilt,
+                 faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (chip)
+     - C2
+     - C3
+   * - setup slack, worst (func, fast, ``rdo_*`` output setup)
+     - +0.074 ns
+     - +0.073 ns
+   * - hold slack, worst (func, slow, ``rdo_*`` output hold)
+     - +0.226 ns
+     - +0.223 ns
+   * - static IR drop, pads to the core's pins (VSS)
+     - 0.20%
+     - 0.20%
+   * - power, workload run, typical corner (core 24.8 mW, pads 18.1 mW)
+     - 42.8 mW
+     - 42.9 mW
+   * - antenna nets
+     - 7
+     - 0
+   * - gate simulation items passed
+     - 0 of 20
+     - 22 of 22
+
+The chip's mutant draw is its own (survivors 7, 8, 9 and 28 of the
+general draw), and every control mutant is caught. The chip's slack is
+timed through the core's Liberty views. Flat timing of both levels
+(``make flat-timing``) passes with setup +0.217 ns (``rdo_*`` output
+setup at fast) and hold +0.101 ns, and the clock report from the
+``clk_core`` pad gives 2.55 ns insertion and 0.272 ns skew at slow, and
+1.12 ns and 0.126 ns at fast.
+
+Not checked
+-----------
+
+* The DRC check does not count 944 markers inside the kit's cells, where
+  the platform's bond pad meets its I/O cell (rules ``Pad.fR`` on Metal2
+  to TopMetal2). They were not looked into in this run.
+* The north and south supply pads reach the core's ring only through the
+  pad ring's own rails, which the drop analysis does not model, so the
+  chip's drop is computed with the west and east pads as the only
+  sources. This overstates the drop.
+* The steps of ``make signoff`` were run one at a time (``make final
+  views chip-final pad-list``, then each ``signoff run --record``, then
+  the own checks), not as one ``make signoff`` call.
