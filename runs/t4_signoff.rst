@@ -170,8 +170,10 @@ Not checked
 -----------
 
 * The DRC check does not count 944 markers inside the kit's cells, where
-  the platform's bond pad meets its I/O cell (rules ``Pad.fR`` on Metal2
-  to TopMetal2). They were not looked into in this run.
+  the platform's bond pad meets its I/O cell. They come from ``Pad.fR``
+  on Metal2 to TopMetal2, a recommended rule of the kit's deck (a metal
+  leaving the pad opening should run on for at least 7 um). We read the
+  rule but did not look at the markers' shapes.
 * The north and south supply pads reach the core's ring only through the
   pad ring's own rails, which the drop analysis does not model, so the
   chip's drop is computed with the west and east pads as the only
