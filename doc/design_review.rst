@@ -65,7 +65,7 @@ that exercises the case.
        through a core view written in ``func``, which has no such arc.
      - high
      - Core timing views written per mode and corner.
-     - chip sign-off in ``shift`` (pending)
+     - chip sign-off in ``shift`` (run C3, passes)
    * - DR-8
      - Bin edges rewritten while hits flow bin a hit by a mix of old and
        new edges.
@@ -85,14 +85,14 @@ that exercises the case.
      - high
      - The 17 output registers and the ``rdo_clk`` gate share one leaf
        beside the east pads; delay cells set the offset.
-     - output hold at fast in core and chip timing (pending)
+     - output hold at fast in core and chip timing (runs T4 and C3, pass)
    * - DR-11
      - Every output pad breaks its Liberty limits at 10 pF, and a 4 mA pad
        makes ``irq`` too slow.
      - medium
      - ``sg13g2_IOPadOut30mA`` on every output, pad pins listed as macro
        pins with the reason.
-     - chip sign-off, electrical (pending)
+     - chip sign-off, electrical (run C3, passes)
    * - DR-12
      - The floorplan's column widths add up to more than the core, and
        52% utilization with little logic gives a core narrower than the
@@ -107,7 +107,7 @@ that exercises the case.
      - medium
      - No change to the limits. The project's own clock report and
        hold-buffer figure measure them; each is pending until met.
-     - cell count per synthesis in ``runs/``; clock report (pending)
+     - cell count per synthesis in ``runs/``; clock report (run T4, passes)
    * - DR-14
      - A trigger refused at a full FIFO makes every following hit use the
        previous trigger, until the next stored trigger.
@@ -136,7 +136,7 @@ that exercises the case.
      - ``link_rst_n`` reaches each clock through a plain synchronizer and
        acts synchronously: the read side stops popping, drains and
        discards the FIFO.
-     - bench run ``test=link_reset``; crossing check (pending)
+     - bench run ``test=link_reset``; crossing check (run T4, passes)
    * - DR-18
      - The trigger time stays valid after a link reset, so a hit from the
        restarted detector is measured against an old trigger.
