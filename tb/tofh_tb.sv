@@ -113,9 +113,12 @@ module tofh_tb;
     int          region_x [5] = '{0, 200, 1, 37, 0};
     int          region_y [5] = '{0, 17, 190, 0, 16};
     int          region_offsets [8] = '{-200, -2, -1, 0, 1, -3, -4, -5};
-    logic [12:0] load_index [8] = '{13'd0, 13'd1, 13'd8191, 13'd4096, 13'd300, 13'd301, 13'd302, 13'd303};
-    logic [31:0] load_value [8] = '{32'h1234_ABCD, 32'hFFFF_0000, 32'h0000_FFFF, 32'h8000_0001,
-                                    32'hFFFF_FFF0, 32'hFFFF_FFFE, 32'hFFFF_FFF0, 32'hFFFF_FFF0};
+    // Banks 0, 1, 7, 0, 5, 4, 7, 6, 2 and 3, so that every bank takes a load
+    logic [12:0] load_index [10] = '{13'd0, 13'd1, 13'd8191, 13'd4096, 13'd300, 13'd301, 13'd302, 13'd303,
+                                     13'd2, 13'd3};
+    logic [31:0] load_value [10] = '{32'h1234_ABCD, 32'hFFFF_0000, 32'h0000_FFFF, 32'h8000_0001,
+                                     32'hFFFF_FFF0, 32'hFFFF_FFFE, 32'hFFFF_FFF0, 32'hFFFF_FFF0,
+                                     32'h5A5A_0002, 32'hA5A5_0003};
 
     initial begin
         clk_core = 1'b0;
