@@ -158,8 +158,20 @@ ended::
      - 0 of 20
      - 22 of 22
 
-The chip's mutant draw is its own (survivors 7, 8, 9 and 28 of the
-general draw), and every control mutant is caught. The chip's slack is
+The chip's mutant draw is its own, and every control mutant is caught.
+Of the four survivors of its general draw, 7 (the router repeater's
+address) and 9 (the second stage of a bit of the dropped-word
+synchronizer) lose a reset that the next clock edge of the reset makes
+good, as 6 and 12 of the core's draw do. 8 inverts bit 3 of bank 1's
+clearing sweep address. Stepping that counter with the mutation (a few
+lines of Python, not kept in the project) shows that it still writes
+each of the 1,024 rows once and stops after the same number of cycles,
+so only the order of the clears changes. 28
+turns off the load capture of bank 2, which no load of the bench
+reached: the readout run loaded counters in banks 0, 1, 4, 5, 6 and 7
+only. Two more loads now reach banks 2 and 3, and on a copy of the RTL
+with that mutation the run fails (counter 2 reads 0 where 0x5A5A0002
+was loaded). This bench change came after the whole runs above. The chip's slack is
 timed through the core's Liberty views. Flat timing of both levels
 (``make flat-timing``) passes with setup +0.217 ns (``rdo_*`` output
 setup at fast) and hold +0.101 ns, and the clock report from the
