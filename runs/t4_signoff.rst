@@ -178,6 +178,25 @@ setup at fast) and hold +0.101 ns, and the clock report from the
 ``clk_core`` pad gives 2.55 ns insertion and 0.272 ns skew at slow, and
 1.12 ns and 0.126 ns at fast.
 
+One call of make signoff
+------------------------
+
+The whole runs above were started one at a time with ``--record``, on
+the bench before the load change. On the commit with that change
+(``9647f11``), one ``make signoff`` call then ran everything in 74
+minutes, with the build folder kept from the runs above, so no stage was
+built again::
+
+    SIGNOFF PASS tofh_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tofh_chip: 31 passed; not applicable: frozen, rebuilt, faults
+
+The core's figures equal those recorded above (its record check passes),
+and the chip's general mutant draw is now 27 of 30, with 28 caught. Of
+the own checks, scan shift, electromigration and utilization ran again
+and passed. Clock report, chip clock report, flat timing and the
+four-state reset check were not run again, because make found their
+inputs unchanged since their passing runs on this layout.
+
 Not checked
 -----------
 
@@ -190,6 +209,3 @@ Not checked
   pad ring's own rails, which the drop analysis does not model, so the
   chip's drop is computed with the west and east pads as the only
   sources. This overstates the drop.
-* The steps of ``make signoff`` were run one at a time (``make final
-  views chip-final pad-list``, then each ``signoff run --record``, then
-  the own checks), not as one ``make signoff`` call.
