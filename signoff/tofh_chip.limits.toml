@@ -109,3 +109,8 @@ min = 100.0
 [[goal]]
 figure = "bench_latency_max_cycles"
 max = 15.0
+
+# Outline at RTL freeze: the 2,396.52 um core block inside the pad ring gives a 3,117 um square die
+[[goal]]
+figure = "die_area_um2"
+max = 9.716e6

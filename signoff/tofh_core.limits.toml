@@ -51,3 +51,8 @@ min = 100.0
 [[goal]]
 figure = "bench_latency_max_cycles"
 max = 15.0
+
+# Outline at RTL freeze: 52% core utilization gives a 2,396.52 um square block
+[[goal]]
+figure = "die_area_um2"
+max = 5.744e6
