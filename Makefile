@@ -168,8 +168,8 @@ clock-report-bad: $(CLOCK_ARRIVALS)
 
 FORCE:
 
-# Picture
-picture: runs/tofh_core_placed.png runs/tofh_core_routed.png
+# Pictures
+picture: runs/tofh_core_placed.png runs/tofh_core_routed.png runs/tofh_chip_routed.png
 
 runs/tofh_core_placed.png: $(CORE_BUILD)/place/placed.def flow/common/picture.tcl
 	@mkdir -p $(@D)
@@ -262,6 +262,14 @@ pad-list: doc/pad_list.rst
 doc/pad_list.rst: scripts/pad_list.py $(CHIP_FLOW)/settings.tcl rtl/tofh_chip.sv \
     constraints/tofh_chip.func.sdc constraints/tofh_chip.shift.sdc $(CHIP_BUILD)/floorplan/floorplan.def
 	python3 scripts/pad_list.py --def $(CHIP_BUILD)/floorplan/floorplan.def --output $@
+
+# The chip's picture draws the core as its abstract, with the pad ring, the
+# power ring and the pad joins.
+runs/tofh_chip_routed.png: $(CHIP_FINAL)/tofh_chip.def $(CHIP_CORE_LEF) flow/common/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_SETTINGS=$(CHIP_FLOW)/settings.tcl PICTURE_DEF=$< PICTURE_PNG=$@ \
+	    PICTURE_LEFS="$(KIT_IO)/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef $(CHIP_CORE_LEF)" \
+	    openroad -no_init -no_splash -exit flow/common/picture.tcl > $(CHIP_FINAL)/picture.log 2>&1
 
 # Parasitics of each level
 # The core's come from its own views session, one corner a session, and
@@ -471,11 +479,14 @@ OWN_CHECKS := scan-shift clock-report chip-clock-report flat-timing reset-xcheck
 
 .PHONY: signoff own-checks
 
+# SIGNOFF_FLAGS=--release applies the release bars to both levels.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) final views chip-final pad-list
 	status=0; \
-	signoff run signoff/tofh_core.toml || status=1; \
-	signoff run signoff/tofh_chip.toml || status=1; \
+	signoff run signoff/tofh_core.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/tofh_chip.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

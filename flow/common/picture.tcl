@@ -3,7 +3,15 @@
 source [file join [file dirname [info script]] kit.tcl]
 source $::env(PICTURE_SETTINGS)
 
+if {![info exists sram_masters]} {
+    set sram_masters {}
+}
 read_kit_views $sram_masters
+if {[info exists ::env(PICTURE_LEFS)]} {
+    foreach lef $::env(PICTURE_LEFS) {
+        read_lef $lef
+    }
+}
 read_def $::env(PICTURE_DEF)
 
 # Cells, macros and straps without the rails
