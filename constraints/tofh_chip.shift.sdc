@@ -7,10 +7,6 @@
 # In shift the clk_link and spi_sck domains run on clk_core inside the core.
 create_clock -name clk_core -period 40 [get_ports clk_core]
 
-# rdo_clk carries clk_core inverted, as in the functional mode. No tester
-# samples it as data, so it leaves as a forwarded clock.
-create_generated_clock -name rdo_clk -source [get_ports clk_core] -master_clock clk_core -divide_by 1 -invert [get_ports rdo_clk]
-
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -36,8 +32,11 @@ set_load 10 [all_outputs]
 set shift_inputs [get_ports {link_data* link_valid spi_cs_n spi_mosi clk_link spi_sck}]
 set_input_delay -clock clk_core -max 10 $shift_inputs
 set_input_delay -clock clk_core -min 0 $shift_inputs
-# rdo_clk leaves as a clock, so only the data outputs get a delay.
-set shift_outputs [get_ports {rdo_data* rdo_valid spi_miso irq}]
+# The core keeps the rdo_clk gate shut in test mode, so rdo_clk holds low.
+# Its shift view has no arc to that pin, so the constant is given here,
+# and the port keeps the budget of the other outputs.
+set_case_analysis 0 [get_pins u_core/rdo_clk]
+set shift_outputs [get_ports {rdo_data* rdo_valid rdo_clk spi_miso irq}]
 set_output_delay -clock clk_core -max 10 $shift_outputs
 set_output_delay -clock clk_core -min 0 $shift_outputs
 

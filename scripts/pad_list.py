@@ -236,7 +236,8 @@ def main():
         "package pins are. The order counts along each side from the west end",
         "of the north and south sides and from the top of the west and east",
         "sides. Board timing is that of the functional mode unless scan shift",
-        "differs, and delays are at the package pin.",
+        "differs, and delays are at the package pin. In test mode the core",
+        "holds rdo_clk low, and scan shift gives it the budget of the other outputs.",
         "",
     ]
     lines += rst_table(header, [[str(cell) for cell in row] for row in rows])
