@@ -105,17 +105,47 @@ it.
   on the first ``clk_core`` edge of a reset, which must last eight, and
   their outputs reach the pins only through registers that the reset
   holds.
-* 15 takes the front end out of ``STATUS.idle``. The front end empties
-  within nine cycles of ``acquire`` = 0, and the next status read over
-  SPI at 25 MHz comes at least 37 cycles later.
+* 15 takes the front end out of ``STATUS.idle``. It shows only in a
+  cycle where a hit is in the front end and every bank is empty. Once
+  ``acquire`` is 0 no new hit enters the front end, and the hits in it
+  move on one stage a cycle unless the router stalls. A stall needs at
+  least 11 waiting entries in the launch bank's queue, so that bank stays
+  busy until the front end is empty. We simulated the RTL with a monitor
+  beside the idle register (Poppy, seed 1, not kept in the bench), over a
+  sweep of hit timings against the ``acquire`` write and 60 rounds of
+  traffic with readouts and router stalls. The mutant's value differed
+  only within seven ``clk_core`` cycles of ``acquire`` falling. A status
+  read takes the register value after edge 8 of a frame that starts at
+  least 100 ns after edge 40 of the write, which is 37 or more cycles
+  later at 100 MHz (43 in the bench), and a guarded write comes later
+  still. The Lugoj-TOFH interface specification sets ``clk_core`` at
+  100 MHz and ``spi_sck`` at 25 MHz or less (sections Ports and SPI), so
+  no legal access reads ``idle`` in that window.
 * 24 holds the link reset's clk_core copy low, which leaves out the
   FIFO's read-side flush. The read side is still reset through its own
   synchronizer, and the one more word that can then be popped after a
   link reset lies within the three cycles that the specification
   allows.
 * 97 needs a queue entry count of 16, which the router's credit loop
-  never lets a queue reach, and 111 only costs a few cycles of queue wait
-  for contended hits, which the specification does not bound exactly.
+  never lets a queue reach.
+* 111 stops entry 10 of bank 7's queue from taking merges, so a repeated
+  hit to the counter waiting there takes a new entry. No count is lost,
+  and the hit is reported as contended either way. The queue has 16
+  entries (``COALESCE_ENTRIES`` = 16), and the bench reaches such a
+  merge 11 times in the queues run and 4 times in the banks run. Without
+  a readout no queue slot is taken, so the queues never grow and the
+  router never stalls. In a run not kept in the bench, a burst to one
+  counter of bank 7 during a readout kept at most two entries on the
+  mutant (one on the RTL), far below the 16 credits, and both popped a
+  word in each of the 4,254 cycles of the window. At the pins the extra
+  entry can only make the hit issue later, which may move it into the
+  next frame, and make the pops pause longer when hits spread over one
+  bank fill its queue during a readout. On a copy of the RTL with the
+  mutation the queues run had 229 stall cycles against 226 (Poppy, seed
+  1) and passed. The Lugoj-TOFH interface specification places the frame
+  boundary by the order of issue into the bank, and bounds neither that
+  pause nor the wait of a contended hit (sections Throughput and
+  latency, Readout and Ordering rules).
 
 Chip
 ----
