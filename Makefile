@@ -21,7 +21,7 @@ EXTRACTION_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 PYTHON_EXE ?= python3
 
 .PHONY: floorplan pdn place picture check-floorplan check-floorplan-bad early FORCE
-.PHONY: cts route final views clock-report clock-report-bad
+.PHONY: cts route eco eco-bad final views clock-report clock-report-bad
 
 # Layout stages
 # Each stage reads the database of the one before. Its stamp holds the
@@ -88,6 +88,29 @@ $(CORE_BUILD)/route/inputs.sha: $(CORE_BUILD)/cts/cts.odb $(CORE_FLOW)/route.tcl
 $(CORE_BUILD)/route/route.odb $(CORE_BUILD)/route/route.def &: $(CORE_BUILD)/route/inputs.sha
 	$(call run_stage,route)
 
+# Named changes and repair on the routed layout
+CORE_ECO_CHANGES ?= $(CORE_FLOW)/eco_changes.tcl
+
+eco: $(CORE_BUILD)/eco/eco.odb
+
+$(CORE_BUILD)/eco/inputs.sha: $(CORE_BUILD)/route/route.odb $(CORE_FLOW)/eco.tcl $(CORE_ECO_CHANGES) \
+    $(CORE_MODE_CONSTRAINTS) $(CORE_SETUP) $(PNR_HOOKS) FORCE
+	$(content_stamp)
+
+$(CORE_BUILD)/eco/eco.odb $(CORE_BUILD)/eco/eco.def &: $(CORE_BUILD)/eco/inputs.sha
+	$(call run_stage,eco,,,FLOW_ECO_CHANGES=$(CORE_ECO_CHANGES))
+
+# The stage must refuse a change list that names a missing instance, and
+# stop before it writes a database.
+eco-bad: $(CORE_BUILD)/route/route.odb
+	@mkdir -p $(CORE_BUILD)/eco
+	@$(call run_stage,eco,,_bad,FLOW_ECO_CHANGES=tests/cases/eco_missing_instance.tcl) > /dev/null; status=$$?; \
+	grep '^FLOW STOP' $(CORE_BUILD)/eco/eco_bad.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FLOW STOP: ECO: no instance' $(CORE_BUILD)/eco/eco_bad.log; then \
+	    echo "eco-bad: the stage took a change list with a missing instance"; exit 1; \
+	fi; \
+	echo "eco-bad: the change list with a missing instance was refused"
+
 # Fill, netlist, DEF and GDS
 CORE_FINAL := $(CORE_BUILD)/final
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
@@ -100,7 +123,7 @@ KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
 final: $(CORE_FINAL)/tofh_core.gds
 
-$(CORE_FINAL)/inputs.sha: $(CORE_BUILD)/route/route.odb $(CORE_FLOW)/finish.tcl $(CORE_SETUP) $(PNR_HOOKS) FORCE
+$(CORE_FINAL)/inputs.sha: $(CORE_BUILD)/eco/eco.odb $(CORE_FLOW)/finish.tcl $(CORE_SETUP) $(PNR_HOOKS) FORCE
 	$(content_stamp)
 
 $(CORE_FINAL)/tofh_core.odb $(CORE_FINAL)/tofh_core.def $(CORE_FINAL)/tofh_core.v &: $(CORE_FINAL)/inputs.sha

@@ -287,6 +287,64 @@ the diode as 2.0 um2 of diffusion, which lifts the allowed ratio on those
 nets from 200 to several thousand, so the chip's wiring needs no diodes
 of its own.
 
+ECOs
+~~~~
+
+The last changes to the core are made on the routed layout, in an ECO
+stage between routing and finishing. The stage reads the route stage's
+database, makes the named changes of its change list
+(``flow/tofh_core/eco_changes.tcl``), and then repairs setup and hold on
+extracted wires. It writes ``eco/eco.odb`` in the build folder with its
+timing, antenna and hold-buffer reports, and the finishing stage reads
+that database. In the frozen design the list is empty, so the stage only
+repairs, as the end of the route stage did before.
+
+The list is a Tcl list ``eco_changes`` with one change an item, made in
+the order given:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - example
+     - what is done
+   * - ``swap INSTANCE MASTER``
+     - ``{swap rebuffer1545 sg13g2_buf_4}``
+     - the instance takes another master with the same pins
+   * - ``buffer NET MASTER [LOAD_PIN ...]``
+     - ``{buffer net1582 sg13g2_buf_2 _21425_/A1 _21414_/A1}``
+     - a new buffer drives the given loads, or every load of the net
+   * - ``remove INSTANCE``
+     - ``{remove rebuffer1580}``
+     - the buffer is removed and its two nets are joined
+
+Every change is checked against the database before the first one is
+made, and a missing instance, net, pin or master stops the stage. The
+changed cells are then legalized with every other cell locked, the nets
+whose pins changed or moved lose their wires and are routed again
+incrementally, and the router's check must find no markers. The changed
+cells are set dont_touch, because the repair that follows would
+otherwise size or remove them again.
+
+A later ECO, for a bug found after RTL freeze or a last timing fix, is
+written as a change list and built with ``make final views``. The ECO
+stage's stamp holds the list's content, so make reruns that stage and
+the ones after it, while the stages before it and their scripts stay as
+they are. A trial list can be given with ``CORE_ECO_CHANGES=FILE`` and
+its own build folder.
+
+The core keeps no spare cells for metal-only ECOs. Spare cells would
+count in the 52% utilization at which the specification holds the core
+at RTL freeze, and they pay only once the base layers can no longer
+change. Until tape-out every layer is open, so a functional ECO places
+its new cells in the free rows and routes them through this stage. In
+run T5 the fill covers 2.27 mm2 of rows, 40% of the core area.
+
+The chip has no ECO stage and no change list. It holds only the pads,
+the core block and the wires from the pads to the core, with no standard
+cells to repair, and a change in the core reaches it through the core's
+views and GDS.
+
 Budgets
 -------
 

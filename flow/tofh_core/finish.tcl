@@ -6,7 +6,7 @@ set_thread_count $late_stage_thread_count
 source_flow_hooks
 
 read_kit_timing $sram_masters
-read_db $build_dir/route/route.odb
+read_db $build_dir/eco/eco.odb
 set final_dir $build_dir/final
 set report_dir $final_dir/reports
 file mkdir $report_dir

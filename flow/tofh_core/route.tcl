@@ -84,12 +84,8 @@ set route_start [clock seconds]
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 puts "detailed route took [expr {[clock seconds] - $route_start}] s"
 
-# Repair on extracted wires
-# The hold margin melts from 0.1 to about 0.03 ns at the SRAM inputs once
-# the wires are extracted, so hold is repaired again on them.
-set route_start [clock seconds]
-repair_extracted_timing $hold_margin $::env(FLOW_RULES)
-puts "repair on extracted wires took [expr {[clock seconds] - $route_start}] s"
+# Timing on extracted wires, ahead of the ECO stage's repair
+extract_for_timing $::env(FLOW_RULES)
 report_scene_timing $report_dir/extracted "detailed route, extracted:"
 set antenna_count [check_antennas -report_file $report_dir/antenna.rpt]
 puts "antenna violations after the detailed route: $antenna_count"
