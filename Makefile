@@ -409,6 +409,50 @@ chip-clock-report-bad: $(CHIP_CLOCK_ARRIVALS)
 	fi; \
 	echo "chip-clock-report-bad: the report failed the skew limit of 0.1 ns"
 
+# Clock report for the hand-off
+# The chip's report as reStructuredText, in doc/ and beside the arrivals.
+# CLOCK_REPORT_RUN names the run that made the layout. The target runs
+# each time, since the run's name is no file that make could compare.
+CLOCK_REPORT_RUN ?= unnamed
+
+.PHONY: clock-report-doc clock-report-doc-bad
+
+clock-report-doc: $(CHIP_CLOCK_ARRIVALS)
+	python3 scripts/clock_report.py --level chip --work $(CHIP_CLOCK_WORK) --run '$(CLOCK_REPORT_RUN)' \
+	    --document $(FLAT_BUILD)/clock_report.rst --document doc/clock_report.rst
+
+# The page must fail on a skew limit that no tree meets, on an arrival file
+# with a line that can't be read, and on a missing arrival file.
+CLOCK_DOC_BAD := $(FLAT_BUILD)/bad/clock_report_doc
+
+clock-report-doc-bad: $(CHIP_CLOCK_ARRIVALS)
+	@mkdir -p $(CLOCK_DOC_BAD)/skew $(CLOCK_DOC_BAD)/unreadable $(CLOCK_DOC_BAD)/missing
+	@python3 scripts/clock_report.py --level chip --work $(CHIP_CLOCK_WORK) --max-skew 0.1 \
+	    --document $(CLOCK_DOC_BAD)/skew/clock_report.rst > $(CLOCK_DOC_BAD)/skew/output.txt 2>&1; status=$$?; \
+	grep '^FAIL' $(CLOCK_DOC_BAD)/skew/output.txt; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL .*skew .* over 0.10 ns' $(CLOCK_DOC_BAD)/skew/output.txt \
+	    || ! grep -q '^\* FAIL .*skew .* over 0.10 ns' $(CLOCK_DOC_BAD)/skew/clock_report.rst; then \
+	    echo "clock-report-doc-bad: the page passed a skew limit of 0.1 ns"; exit 1; \
+	fi
+	@awk -F '\t' -v OFS='\t' '$$1 == "sink" && !done { $$6 = "none"; done = 1 } 1' \
+	    $(CHIP_CLOCK_WORK)/arrivals_slow.tsv > $(CLOCK_DOC_BAD)/unreadable/arrivals_slow.tsv
+	@cp $(CHIP_CLOCK_WORK)/arrivals_fast.tsv $(CLOCK_DOC_BAD)/unreadable/
+	@python3 scripts/clock_report.py --level chip --work $(CLOCK_DOC_BAD)/unreadable \
+	    --document $(CLOCK_DOC_BAD)/unreadable/clock_report.rst > $(CLOCK_DOC_BAD)/unreadable/output.txt 2>&1; \
+	status=$$?; grep '^FAIL' $(CLOCK_DOC_BAD)/unreadable/output.txt; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL .*arrivals_slow.tsv:[0-9]*: can't read" $(CLOCK_DOC_BAD)/unreadable/output.txt; then \
+	    echo "clock-report-doc-bad: the page passed an arrival file that can't be read"; exit 1; \
+	fi
+	@cp $(CHIP_CLOCK_WORK)/arrivals_slow.tsv $(CLOCK_DOC_BAD)/missing/
+	@rm -f $(CLOCK_DOC_BAD)/missing/arrivals_fast.tsv
+	@python3 scripts/clock_report.py --level chip --work $(CLOCK_DOC_BAD)/missing \
+	    --document $(CLOCK_DOC_BAD)/missing/clock_report.rst > $(CLOCK_DOC_BAD)/missing/output.txt 2>&1; \
+	status=$$?; grep '^FAIL' $(CLOCK_DOC_BAD)/missing/output.txt; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL .*arrivals_fast.tsv is missing' $(CLOCK_DOC_BAD)/missing/output.txt; then \
+	    echo "clock-report-doc-bad: the page passed a missing arrival file"; exit 1; \
+	fi
+	@echo "clock-report-doc-bad: the skew limit of 0.1 ns, the unreadable and the missing arrival file failed"
+
 # Own checks: four-state reset, electromigration, utilization
 # The reset check keeps a stamp of its inputs as the layout stages do and
 # reruns only when their content changes. The others take a few seconds to

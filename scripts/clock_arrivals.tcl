@@ -55,7 +55,9 @@ if {$level eq "core"} {
         }
     }
     set scope ""
-    set reference [get_ports clk_core]
+    foreach clock {clk_core clk_link spi_sck} {
+        set reference($clock) [get_ports $clock]
+    }
 } else {
     set parasitics "SPEF of both levels"
     set source "netlists $::env(ARRIVALS_CHIP_NETLIST) and $::env(ARRIVALS_CORE_NETLIST)"
@@ -70,22 +72,25 @@ if {$level eq "core"} {
     set_propagated_clock [all_clocks]
     set scope $instance/
 
-    # Insertion counts from the clk_core pad's input pin, the pin that the
+    # Insertion counts from each clock pad's input pin, the pin that the
     # package pin's net reaches.
-    set reference {}
-    foreach pin [get_pins -quiet -of_objects [get_nets clk_core]] {
-        if {[string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]} {
-            lappend reference $pin
+    foreach clock {clk_core clk_link spi_sck} {
+        set reference($clock) {}
+        foreach pin [get_pins -quiet -of_objects [get_nets $clock]] {
+            if {[string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                lappend reference($clock) $pin
+            }
         }
-    }
-    if {[llength $reference] != 1} {
-        stop_flow "the clk_core port reaches [llength $reference] pad pins, not one"
+        if {[llength $reference($clock)] != 1} {
+            stop_flow "the $clock port reaches [llength $reference($clock)] pad pins, not one"
+        }
     }
 }
 
-# Late arrival of the rising edge, with the late derate of the constraints
-proc arrival {pin} {
-    set value [get_property $pin arrival_max_rise]
+# Arrival at a pin, late and rising unless another property is named, with
+# the derates of the constraints
+proc arrival {pin {property arrival_max_rise}} {
+    set value [get_property $pin $property]
     if {![string is double -strict $value] || abs($value) > 1e6} {
         return ""
     }
@@ -95,11 +100,13 @@ proc arrival {pin} {
 set channel [open $::env(ARRIVALS_OUTPUT) w]
 puts $channel "# level $level, corner $corner, parasitics $parasitics, $source"
 puts $channel "scope\t$scope"
-set reference_arrival [arrival $reference]
-if {$reference_arrival eq ""} {
-    stop_flow "clk_core reaches no arrival at [get_full_name $reference]"
+foreach clock {clk_core clk_link spi_sck} {
+    set reference_arrival [arrival $reference($clock)]
+    if {$reference_arrival eq ""} {
+        stop_flow "$clock reaches no arrival at [get_full_name $reference($clock)]"
+    }
+    puts $channel "reference\t$clock\t[get_full_name $reference($clock)]\t$reference_arrival"
 }
-puts $channel "reference\t[get_full_name $reference]\t$reference_arrival"
 
 # The SRAMs' own Liberty, from which the report takes their internal latency
 foreach master $sram_masters library [lrange [kit_liberty_files $corner $sram_masters] 1 end] {
@@ -121,10 +128,42 @@ foreach pin [all_registers -clock_pins] {
 set head [get_pins $scope$readout_clock_head/A]
 puts $channel "sink\t[get_full_name $head]\tforward\t[get_property [get_cells -of_objects $head] ref_name]\tclk_core\t[arrival $head]"
 
+# Clock gates, at their clock pin
+foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ sg13g2_*lgcp_*"] {
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    set value [arrival $pin]
+    if {$value eq ""} {
+        continue
+    }
+    set clocks [join [lmap clock [get_property $pin clocks] {get_name $clock}] ,]
+    puts $channel "sink\t[get_full_name $pin]\tgate\t[get_property $cell ref_name]\t$clocks\t$value"
+}
+
 # Readout window: setup and hold of the data ports against rdo_clk
 set readout_ports [get_ports {rdo_data* rdo_valid}]
 set setup_path [lindex [find_timing_paths -to $readout_ports -path_delay max] 0]
 set hold_path [lindex [find_timing_paths -to $readout_ports -path_delay min] 0]
 puts $channel "window\tsetup\t[get_property $setup_path slack]"
 puts $channel "window\thold\t[get_property $hold_path slack]"
+
+# Edge times at the pins, counted from clk_core's rising edge at its port.
+# rdo_clk rises after clk_core's falling edge.
+set clock_port [get_ports rdo_clk]
+puts $channel "window\tclock_early\t[arrival $clock_port arrival_min_rise]"
+puts $channel "window\tclock_late\t[arrival $clock_port arrival_max_rise]"
+set earliest {}
+set latest {}
+foreach port $readout_ports {
+    foreach property {arrival_min_rise arrival_min_fall} {
+        lappend earliest {*}[arrival $port $property]
+    }
+    foreach property {arrival_max_rise arrival_max_fall} {
+        lappend latest {*}[arrival $port $property]
+    }
+}
+if {$earliest eq {} || $latest eq {}} {
+    stop_flow "the readout data ports have no arrivals"
+}
+puts $channel "window\tdata_earliest\t[tcl::mathfunc::min {*}$earliest]"
+puts $channel "window\tdata_latest\t[tcl::mathfunc::max {*}$latest]"
 close $channel
