@@ -598,3 +598,49 @@ scan-shift: $(CORE_FINAL)/tofh_core.v
 scan-shift-broken: $(CORE_FINAL)/tofh_core.v
 	python3 scripts/scan_shift_sim.py --netlist $< --chains $(CORE_BUILD)/place/scan_chains.txt \
 	    --work $(CORE_BUILD)/scan_shift_broken --break-chain 3
+
+# Hand-off
+# Both levels' layouts, views, netlists, parasitics and constraints, the
+# pad list and the clock report, copied into one folder with a manifest of
+# checksums, sizes and the commit. The core's mode files source the common
+# file beside them, so the constraints of both levels sit together.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_BAD ?= build/handoff_bad
+HANDOFF_FILES = --add gds $(CHIP_FINAL)/tofh_chip.gds $(CORE_FINAL)/tofh_core.gds \
+    --add lef $(CORE_VIEWS_DIR)/tofh_core.lef \
+    --add lib $(filter %.lib,$(CORE_VIEWS)) \
+    --add netlist $(CHIP_FINAL)/tofh_chip.v $(CORE_FINAL)/tofh_core.v \
+    --add spef $(CHIP_SPEFS) $(CORE_SPEFS) \
+    --add sdc constraints/tofh_chip.func.sdc constraints/tofh_chip.shift.sdc \
+        constraints/tofh_core.func.sdc constraints/tofh_core.shift.sdc constraints/tofh_core.common.sdc \
+    --add doc doc/pad_list.rst $(FLAT_BUILD)/clock_report.rst
+# The build rewrites these tracked pages, which alone don't make the tree
+# dirty.
+HANDOFF_GENERATED = --generated doc/pad_list.rst --generated doc/clock_report.rst
+
+.PHONY: handoff handoff-collect handoff-bad
+
+handoff: final views chip-final chip-spef pad-list clock-report-doc
+	python3 scripts/handoff.py --output $(HANDOFF_DIR) $(HANDOFF_FILES) $(HANDOFF_GENERATED)
+
+# The same from the build folders as they stand, without building. The
+# manifest says so, because its commit need not be the one they were
+# built from.
+handoff-collect:
+	python3 scripts/handoff.py --output $(HANDOFF_DIR) $(HANDOFF_FILES) $(HANDOFF_GENERATED) \
+	    --note "collected from the build folders as they stood, not built by make handoff"
+
+# The hand-off must refuse an empty abstract and copy nothing.
+handoff-bad:
+	@rm -rf $(HANDOFF_BAD)
+	@mkdir -p $(HANDOFF_BAD)
+	@: > $(HANDOFF_BAD)/tofh_core.lef
+	@python3 scripts/handoff.py --output $(HANDOFF_BAD)/handoff \
+	    $(subst $(CORE_VIEWS_DIR)/tofh_core.lef,$(HANDOFF_BAD)/tofh_core.lef,$(HANDOFF_FILES)) \
+	    > $(HANDOFF_BAD)/output.txt 2>&1; status=$$?; \
+	grep '^FAIL' $(HANDOFF_BAD)/output.txt; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL .*/tofh_core.lef: empty' $(HANDOFF_BAD)/output.txt \
+	    || [ -e $(HANDOFF_BAD)/handoff ]; then \
+	    echo "handoff-bad: the hand-off took an empty abstract"; exit 1; \
+	fi; \
+	echo "handoff-bad: the empty abstract was refused and nothing was copied"
