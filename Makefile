@@ -234,7 +234,7 @@ CHIP_CORE_LEF ?= $(CORE_BUILD)/views/tofh_core.lef
 CHIP_CORE_GDS ?= $(CORE_FINAL)/tofh_core.gds
 CHIP_FINAL := $(CHIP_BUILD)/final
 
-.PHONY: chip-floorplan chip-pdn chip-route chip-final pad-list
+.PHONY: chip-floorplan chip-pdn chip-pdn-bad chip-route chip-final pad-list
 
 define run_chip_stage
 	FLOW_BUILD=$(CHIP_BUILD) FLOW_NETLIST=$(CHIP_NETLIST) CORE_LEF=$(CHIP_CORE_LEF) FLOW_HOOKS=$(PNR_HOOKS) \
@@ -257,6 +257,17 @@ $(CHIP_BUILD)/pdn/inputs.sha: $(CHIP_BUILD)/floorplan/floorplan.odb $(CHIP_FLOW)
 
 $(CHIP_BUILD)/pdn/pdn.odb $(CHIP_BUILD)/pdn/pdn.def &: $(CHIP_BUILD)/pdn/inputs.sha
 	$(call run_chip_stage,pdn,pdn)
+
+# The stage's check of the pads' joins must stop on its own grid with the
+# north VDD pad's join taken out.
+chip-pdn-bad: $(CHIP_BUILD)/pdn/pdn.odb
+	@FLOW_BUILD=$(CHIP_BUILD) FLOW_NETLIST=$(CHIP_NETLIST) CORE_LEF=$(CHIP_CORE_LEF) \
+	    $(PNR) -exit -no_init tests/cases/pdn_join_removed.tcl > $(CHIP_BUILD)/pdn/pdn_bad.log 2>&1; status=$$?; \
+	grep '^FLOW STOP' $(CHIP_BUILD)/pdn/pdn_bad.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FLOW STOP: 1 of 8 core supply pads .*u_pad_vdd_north' $(CHIP_BUILD)/pdn/pdn_bad.log; then \
+	    echo "chip-pdn-bad: the stage took a pad without its join"; exit 1; \
+	fi; \
+	echo "chip-pdn-bad: the pad without its join was refused"
 
 $(CHIP_BUILD)/route/inputs.sha: $(CHIP_BUILD)/pdn/pdn.odb $(CHIP_FLOW)/route.tcl $(CHIP_SETUP) $(PNR_HOOKS) FORCE
 	$(content_stamp)
@@ -463,7 +474,8 @@ CHIP_LEFS := $(KIT_CELLS)/lef/sg13g2_stdcell.lef $(KIT_IO)/lef/sg13g2_io.lef \
     $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef $(CHIP_CORE_LEF)
 
 .PHONY: reset-xcheck reset-xcheck-rtl reset-xcheck-bad
-.PHONY: electromigration electromigration-bad utilization utilization-chip utilization-bad
+.PHONY: electromigration electromigration-bad electromigration-chip electromigration-chip-bad
+.PHONY: utilization utilization-chip utilization-bad
 
 # Four-state reset simulation
 # The final netlist from unknown state through the minimum reset; every
@@ -517,6 +529,28 @@ electromigration-bad:
 	fi; \
 	echo "electromigration-bad: the scaled currents failed"
 
+# The chip's grid the same way: the pads' joins, the ring, the straps and
+# the vias onto the core's TopMetal1 pins. The ir check analyses VDD and
+# VSS only. CHIP_IR_RUN may name a run of that check alone
+# (signoff run signoff/tofh_chip.toml --only ir --out DIR).
+CHIP_IR_RUN ?= build/signoff/tofh_chip
+CHIP_EM_LEFS := $(KIT_CELLS)/lef/sg13g2_tech.lef $(CHIP_LEFS)
+
+electromigration-chip:
+	python3 scripts/electromigration.py --run $(CHIP_IR_RUN) --nets VDD VSS --by-kind \
+	    $(addprefix --lef ,$(CHIP_EM_LEFS)) --output $(CHECKS_BUILD)/electromigration_chip.txt
+
+# The check must fail on the chip's currents a thousand times the measured ones.
+electromigration-chip-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	@python3 scripts/electromigration.py --run $(CHIP_IR_RUN) --nets VDD VSS $(addprefix --lef ,$(CHIP_EM_LEFS)) \
+	    --scale 1000 --output $(CHECKS_BUILD)/electromigration_chip_scaled.txt > /dev/null; status=$$?; \
+	grep '^FAIL' $(CHECKS_BUILD)/electromigration_chip_scaled.txt; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL .* over the limit' $(CHECKS_BUILD)/electromigration_chip_scaled.txt; then \
+	    echo "electromigration-chip-bad: the check passed currents scaled by 1000"; exit 1; \
+	fi; \
+	echo "electromigration-chip-bad: the scaled currents failed"
+
 # Utilization and hold-buffer share
 utilization: $(CORE_FINAL)/tofh_core.def
 	python3 scripts/utilization.py --def $< $(addprefix --lef ,$(CORE_LEFS)) --utilization-target 52
@@ -542,7 +576,8 @@ utilization-bad: $(CORE_FINAL)/tofh_core.def
 # the core and then on the chip, and the project's own checks. Every step
 # runs, and the target fails at the end if a verdict is FAIL or an own
 # check fails.
-OWN_CHECKS := scan-shift clock-report chip-clock-report flat-timing reset-xcheck electromigration utilization
+OWN_CHECKS := scan-shift clock-report chip-clock-report flat-timing reset-xcheck electromigration \
+    electromigration-chip utilization
 
 .PHONY: signoff own-checks
 

@@ -171,3 +171,16 @@ that exercises the case.
        (-2.21 to 5.19 ns at the core pin), and the delay line has three
        long cells and one short one.
      - ``runs/r2_readout_pad_edge.rst``; chip sign-off slack, flat timing
+   * - DR-22
+     - Found in run C3: with VSS outside the VDD ring on TopMetal2, the
+       north and south VDD pads had no way past the VSS rail and ring.
+       Half of the core supply pads reached the ring only through the pad
+       ring's rails and carried nothing that the chip's drop analysis
+       sees.
+     - medium
+     - VDD outside and VSS inside, and a join of its own from every core
+       supply pad to its ring. The chip's grid stage stops when a core
+       supply pad has none, and the drop analysis has a source on each
+       of the eight joins.
+     - run C4; ``make chip-pdn-bad``; chip sign-off ir check;
+       ``make electromigration-chip``

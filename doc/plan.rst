@@ -274,6 +274,37 @@ the core's straps from TopMetal2. The 3% static drop is shared as 1.5%
 for the chip (pads, ring and TopMetal2) and 1.5% for the core (TopMetal1
 down to the cells), about 16 mV each at 1.08 V.
 
+The chip's ring has VDD outside and VSS inside, each 12 um wide, on
+TopMetal2 along the north and south sides and on TopMetal1 along the west
+and east. The TopMetal2 straps run between the west and east sides, so a
+VDD strap crosses the VSS ring to reach its own. Each of the eight core
+supply pads (one VDD and one VSS pad a side) joins the ring of its net
+with a wire of its own, which keeps 5 um inside the pad's edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pad
+     - north and south
+     - west and east
+   * - VDD
+     - TopMetal2 from the pad's TopMetal2 pin straight into the ring, over
+       the pad ring's VSS rail
+     - TopMetal2 from the same pin over the VSS rail, with vias down
+       onto the VDD ring
+   * - VSS
+     - TopMetal1 from the pad's VSS rail, under the VDD ring, with vias up
+       onto the VSS ring
+     - TopMetal2 from a patch on the pad's VSS rail, over the VDD ring,
+       with vias down onto the VSS ring
+
+With the rings the other way round, as first built, VDD had no way past
+the VSS rail and the VSS ring on the north and south sides, and those
+pads reached the ring only through the pad ring's own rails. The other
+pads join the ring from those rails as well, where the straps and the
+joins leave room. The chip's drop is computed with a source on each of the
+eight joins.
+
 Antennas at the core's edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

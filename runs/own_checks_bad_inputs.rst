@@ -50,3 +50,12 @@ others are make targets, and CI runs the first three of them.
      - a hold-buffer limit of 0.1%
      - ``FAIL hold buffers take ... over 0.1%``; exits 1
        (``make utilization-bad``)
+   * - chip electromigration (``scripts/electromigration.py`` on the
+       chip's ir run)
+     - sign-off's currents scaled by 1,000
+     - ``FAIL ... segments or vias over the limit`` (7,780 on run C4);
+       exits 1 (``make electromigration-chip-bad``)
+   * - pad joins of the chip's grid stage (``flow/tofh_chip/setup.tcl``)
+     - the stage's grid with the north VDD pad's join taken out
+     - ``FLOW STOP: 1 of 8 core supply pads have no join of their own to
+       the ring``; exits 1 (``make chip-pdn-bad``)

@@ -143,3 +143,17 @@ figure.
      - 78 pads
      - -
      - ``t4_signoff.rst``
+   * - C4 (chip)
+     - pads and the T4 core; VDD ring outside, a join from every core
+       supply pad
+     - pad ring, grid, routing, seal ring and fill; sign-off ir check
+       alone (VDD 0.194%, VSS 0.165%); LVS 23 of 24 items; DRC not
+       finished
+     - -
+     - -
+     - -
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 78 pads
+     - -
+     - ``c4_power_ring.rst``

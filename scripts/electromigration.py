@@ -11,7 +11,9 @@ from pathlib import Path
 
 BIN = 50.0
 TOLERANCE = 0.01
-ORIENTATIONS = {"N", "FS", "S", "FN"}
+ORIENTATIONS = {"N", "S", "W", "E", "FN", "FS", "FW", "FE"}
+SHAPES = {"RING": "ring", "STRIPE": "straps", "IOWIRE": "pad joins", "FOLLOWPIN": "rails"}
+CELL_PINS = {"PAD": "pad cell pins", "COVER": "bond pad pins"}
 
 
 # Technology and macro LEF
@@ -118,9 +120,11 @@ def read_lef(paths):
 
 
 def read_macro(name, lines):
-    """Size and supply pin shapes of a macro."""
+    """Size, pin shapes and supply pin names of a macro."""
     size = None
+    kind = None
     pins = {}
+    supplies = set()
     pin = None
     use = None
     layer = None
@@ -129,6 +133,8 @@ def read_macro(name, lines):
     for words in lines:
         if words[0] == "SIZE":
             size = numbers([words[1], words[3]], f"LEF macro {name}")
+        elif words[0] == "CLASS" and pin is None and not obstruction:
+            kind = words[1]
         elif words[0] == "OBS":
             obstruction = True
         elif obstruction:
@@ -138,8 +144,9 @@ def read_macro(name, lines):
         elif pin is None:
             continue
         elif words == ["END", pin]:
+            pins[pin] = shapes
             if use in ("POWER", "GROUND"):
-                pins[pin] = shapes
+                supplies.add(pin)
             pin = None
         elif words[0] == "USE":
             use = words[1]
@@ -151,7 +158,7 @@ def read_macro(name, lines):
             raise SystemExit(f"LEF macro {name} pin {pin}: polygons are not read")
     if size is None:
         raise SystemExit(f"LEF macro {name}: no SIZE")
-    return {"size": size, "pins": pins}
+    return {"size": size, "kind": kind, "pins": pins, "supplies": supplies}
 
 
 # Layout
@@ -228,6 +235,15 @@ def place_rect(rect, location, orient, size):
         x0, x1, y0, y1 = width - x1, width - x0, height - y1, height - y0
     elif orient == "FN":
         x0, x1 = width - x1, width - x0
+    # A turned cell's location is the lower left corner of its turned outline.
+    elif orient == "W":
+        x0, x1, y0, y1 = height - y1, height - y0, x0, x1
+    elif orient == "E":
+        x0, x1, y0, y1 = y0, y1, width - x1, width - x0
+    elif orient == "FW":
+        x0, x1, y0, y1 = y0, y1, x0, x1
+    elif orient == "FE":
+        x0, x1, y0, y1 = height - y1, height - y0, width - x1, width - x0
     return (x0 + location[0], y0 + location[1], x1 + location[0], y1 + location[1])
 
 
@@ -253,27 +269,33 @@ def read_supply_nets(path, layers, order, lef_vias, macros):
             continue
         if words[0] != "-":
             raise SystemExit(f"{path}: can't read special net {' '.join(words[:4])}")
-        net = {"use": None, "pins": set(), "rects": [], "vias": []}
+        net = {"use": None, "pins": set(), "instance_pins": set(), "rects": [], "vias": []}
         nets[words[1]] = net
         index = 2
         while index < len(words) and words[index] == "(":
             if words[index + 1] == "*":
                 net["pins"].add(words[index + 2])
+            else:
+                net["instance_pins"].add((words[index + 1], words[index + 2]))
             index += 4
         layer = None
         width = 0.0
         previous = None
+        shape = None
         while index < len(words):
             word = words[index]
             if word in ("ROUTED", "NEW", "FIXED", "COVER"):
                 layer = words[index + 1]
                 width = int(words[index + 2]) / scale
                 previous = None
+                shape = None
                 index += 3
             elif word == "+":
                 following = words[index + 1]
                 if following == "USE":
                     net["use"] = words[index + 2]
+                elif following == "SHAPE":
+                    shape = words[index + 2]
                 if following in ("ROUTED", "FIXED", "COVER"):
                     index += 1
                 elif following in ("USE", "SHAPE", "STYLE", "MASK", "SOURCE", "WEIGHT", "VOLTAGE", "PATTERN"):
@@ -285,27 +307,38 @@ def read_supply_nets(path, layers, order, lef_vias, macros):
                 values = words[index + 1:end]
                 x = previous[0] if values[0] == "*" else int(values[0]) / scale
                 y = previous[1] if values[1] == "*" else int(values[1]) / scale
+                # Special wires end flush with their last point, so only
+                # the sides take half the width.
                 if previous is not None and width > 0:
                     half = width / 2
-                    net["rects"].append((layer, (min(x, previous[0]) - half, min(y, previous[1]) - half,
-                                                 max(x, previous[0]) + half, max(y, previous[1]) + half)))
+                    along_x = abs(y - previous[1]) < abs(x - previous[0])
+                    net["rects"].append((layer, (min(x, previous[0]) - (0 if along_x else half),
+                                                 min(y, previous[1]) - (half if along_x else 0),
+                                                 max(x, previous[0]) + (0 if along_x else half),
+                                                 max(y, previous[1]) + (half if along_x else 0)),
+                                         SHAPES.get(shape, "wires")))
                 previous = (x, y)
                 index = end + 1
             elif word in vias and previous is not None:
-                net["vias"].append((word, previous))
+                net["vias"].append((word, previous, SHAPES.get(shape, "wires")))
                 index += 1
             elif word in ("RECT", "POLYGON", "DO"):
                 raise SystemExit(f"{path}: special net {words[1]} uses {word}, which is not read")
             else:
                 index += 1
 
-    # Supply pins of the macros, placed
+    # Supply pins of the macros, and pins that a supply net names by
+    # instance (the chip's bond pads), placed
     components = def_section(text, "COMPONENTS")
     if components is None:
         raise SystemExit(f"{path}: no COMPONENTS section")
     for part in components.split(";"):
         words = part.split()
         if len(words) < 3 or words[2] not in macros or not macros[words[2]]["pins"]:
+            continue
+        named = any((words[1], pin) in net["instance_pins"] for net in nets.values()
+                    for pin in macros[words[2]]["pins"])
+        if not named and not macros[words[2]]["supplies"]:
             continue
         macro = macros[words[2]]
         place = next((index for index, word in enumerate(words) if word in ("PLACED", "FIXED")), None)
@@ -315,10 +348,11 @@ def read_supply_nets(path, layers, order, lef_vias, macros):
         orient = words[place + 5]
         if orient not in ORIENTATIONS:
             raise SystemExit(f"{path}: {words[1]} has orientation {orient}, which is not read")
+        kind = f"pins of {words[2]}" if macro["kind"] == "BLOCK" else CELL_PINS.get(macro["kind"], "cell pins")
         for net in nets.values():
             for pin, shapes in macro["pins"].items():
-                if pin in net["pins"]:
-                    net["rects"] += [(layer, place_rect(rect, location, orient, macro["size"]))
+                if (pin in net["pins"] and pin in macro["supplies"]) or (words[1], pin) in net["instance_pins"]:
+                    net["rects"] += [(layer, place_rect(rect, location, orient, macro["size"]), kind)
                                      for layer, rect in shapes]
     return nets, vias
 
@@ -342,7 +376,7 @@ class Index:
 
 
 def wire_width(index, layer, start, end):
-    """Width of metal under a segment: the widest shape that holds it whole, or the narrower end."""
+    """Width and kind of metal under a segment: the widest shape that holds it whole, or the narrower end."""
     horizontal = abs(end[1] - start[1]) < TOLERANCE
 
     vertical = abs(end[0] - start[0]) < TOLERANCE
@@ -357,14 +391,14 @@ def wire_width(index, layer, start, end):
         return min(box[2] - box[0], box[3] - box[1])
 
     at_start = index.around(layer, *start)
-    whole = [across(box) for key, box in at_start
+    whole = [(across(box), key) for key, box in at_start
              if box[0] - TOLERANCE <= end[0] <= box[2] + TOLERANCE and box[1] - TOLERANCE <= end[1] <= box[3] + TOLERANCE]
     if whole:
         return max(whole)
     at_end = index.around(layer, *end)
     if not at_start or not at_end:
-        return None
-    return min(max(across(box) for _, box in at_start), max(across(box) for _, box in at_end))
+        return None, None
+    return min(max((across(box), key) for key, box in at_start), max((across(box), key) for key, box in at_end))
 
 
 def main():
@@ -372,7 +406,10 @@ def main():
     parser.add_argument("--run", required=True, help="output folder of a sign-off run that ran the ir check")
     parser.add_argument("--lef", action="append", required=True,
                         help="technology LEF, and LEFs of macros whose supply pins carry the grid; repeat")
+    parser.add_argument("--nets", nargs="+", help="supply nets to check, by default every one of the layout")
     parser.add_argument("--scale", type=float, default=1.0, help="factor on every current")
+    parser.add_argument("--by-kind", action="store_true",
+                        help="the worst of each kind of shape too: ring, straps, pad joins, pins and vias onto them")
     parser.add_argument("--output", help="report file, written besides the printout")
     args = parser.parse_args()
 
@@ -385,6 +422,11 @@ def main():
     supplies = sorted(name for name, net in nets.items() if net["use"] in ("POWER", "GROUND"))
     if not supplies:
         raise SystemExit(f"{layout}: no supply nets")
+    if args.nets:
+        unknown = [name for name in args.nets if name not in supplies]
+        if unknown:
+            raise SystemExit(f"{layout}: no supply net {', '.join(unknown)}")
+        supplies = args.nets
 
     lines = [f"electromigration: currents from {run / 'ir'}, limits from the LEF's DCCURRENTDENSITY AVERAGE",
              "  wires in mA per um of width, vias in mA per cut, currents times {:g}".format(args.scale)]
@@ -396,16 +438,21 @@ def main():
             missing.append(str(currents))
             continue
         net = nets[net_name]
-        wires = Index((None, layer, box) for layer, box in net["rects"])
+        wires = Index((kind, layer, box) for layer, box, kind in net["rects"])
         via_items = []
-        for number, (name, (x, y)) in enumerate(net["vias"]):
+        via_kinds = []
+        for number, (name, (x, y), kind) in enumerate(net["vias"]):
             via = vias[name]
             box = via["box"]
             via_items.append((number, (via["bottom"], via["top"]), (box[0] + x, box[1] + y, box[2] + x, box[3] + y)))
+            pins = [key for layer in (via["bottom"], via["top"]) for key, _ in wires.around(layer, x, y)
+                    if key.startswith("pins of ")]
+            via_kinds.append(f"onto {pins[0]}" if pins else kind)
         via_index = Index(via_items)
 
         # Segments
         worst = {}
+        kind_worst = {}
         over = defaultdict(int)
         counted = defaultdict(int)
         via_current = defaultdict(float)
@@ -427,16 +474,19 @@ def main():
                     limit = layers.get(lower, {}).get("limit")
                     if limit is None:
                         raise SystemExit(f"{currents}:{line_number}: layer {lower} has no current limit in the LEF")
-                    width = wire_width(wires, lower, start, end)
+                    width, kind = wire_width(wires, lower, start, end)
                     if width is None or width <= 0:
                         raise SystemExit(f"{currents}:{line_number}: no {lower} shape of {net_name} under the segment")
                     density = milliamps / width
                     ratio = density / limit_at(limit, width)
                     counted[lower] += 1
+                    counted[lower, kind] += 1
                     if ratio > 1.0:
                         over[lower] += 1
                     if ratio > worst.get(lower, (-1.0,))[0]:
                         worst[lower] = (ratio, density, "mA/um", width, start)
+                    if ratio > kind_worst.get((lower, kind), (-1.0,))[0]:
+                        kind_worst[lower, kind] = (ratio, density, "mA/um", width, start)
                     continue
 
                 # A via array is several resistors between the two layers' nodes.
@@ -451,18 +501,22 @@ def main():
 
         # Vias, with the current shared evenly by the cuts
         for number, milliamps in via_current.items():
-            name, location = net["vias"][number]
+            name, location, _ = net["vias"][number]
             via = vias[name]
             limit = layers.get(via["cut"], {}).get("limit")
             if limit is None:
                 raise SystemExit(f"via layer {via['cut']} has no current limit in the LEF")
             per_cut = milliamps / via["cuts"]
             ratio = per_cut / limit_at(limit, via["cut_area"])
+            kind = via_kinds[number]
             counted[via["cut"]] += 1
+            counted[via["cut"], kind] += 1
             if ratio > 1.0:
                 over[via["cut"]] += 1
             if ratio > worst.get(via["cut"], (-1.0,))[0]:
                 worst[via["cut"]] = (ratio, per_cut, "mA/cut", via["cuts"], location)
+            if ratio > kind_worst.get((via["cut"], kind), (-1.0,))[0]:
+                kind_worst[via["cut"], kind] = (ratio, per_cut, "mA/cut", via["cuts"], location)
             # The LEF grammar reads a cut layer's value per square um, which
             # the kit's values do not fit. That reading is reported beside.
             area_ratio = per_cut / (limit_at(limit, via["cut_area"]) * via["cut_area"])
@@ -478,6 +532,12 @@ def main():
             if layer in area_worst:
                 line += f" ({100 * area_worst[layer]:.1f}% read per um2)"
             lines.append(line)
+            if args.by_kind:
+                for kind in sorted(kind for key, kind in kind_worst if key == layer):
+                    ratio, value, unit, size, (x, y) = kind_worst[layer, kind]
+                    detail = f"{size:g} um wide" if unit == "mA/um" else f"{size} cuts"
+                    lines.append(f"      {kind:<26} {counted[layer, kind]:>7} worst {value:.4g} {unit} ({detail}) "
+                                 f"at ({x:.2f}, {y:.2f}), {100 * ratio:.1f}% of the limit")
         over_total += sum(over.values())
 
     for path in missing:

@@ -81,17 +81,16 @@ sdc = ["constraints/tofh_chip.shift.sdc"]
 corners = ["shift_slow_1p08V_125C", "shift_fast_1p32V_m40C"]
 
 # Supply pads
-# The core ring is fed where the pad ring's own rails join it, next to the
-# supply pads of the west and east sides. The VDD pads there are joined
-# through their neighbours' stubs, the VSS pads through their own. The north
-# and south supply pads reach the ring only through the pad ring's rails,
-# which sign-off does not model, so they are left out as sources. The points
-# lie on the TopMetal2 stubs that the chip's grid stage draws, and must move
-# with the pads when the die changes size.
+# Every core supply pad feeds the ring through a join of its own, and the
+# sources sit on those joins, one a pad: TopMetal2 for the VDD pads and for
+# the VSS pads of the west and east sides, TopMetal1 for the VSS pads of the
+# north and south sides. The points must move with the pads when the die
+# changes size.
 [power]
-sources.VDD = [["TopMetal2", 316.0, 1693.0], ["TopMetal2", 316.0, 1900.0],
-               ["TopMetal2", 2801.0, 1693.0], ["TopMetal2", 2801.0, 1900.0]]
-sources.VSS = [["TopMetal2", 317.5, 1203.7], ["TopMetal2", 2799.5, 1203.7]]
+sources.VDD = [["TopMetal2", 1300.0, 2808.75], ["TopMetal2", 308.25, 1817.0],
+               ["TopMetal2", 2808.75, 1817.0], ["TopMetal2", 1300.0, 308.25]]
+sources.VSS = [["TopMetal1", 1920.0, 2791.0], ["TopMetal2", 326.0, 1197.0],
+               ["TopMetal2", 2791.0, 1197.0], ["TopMetal1", 1920.0, 326.0]]
 
 # Every output drives 10 pF on the board through a 30 mA pad. Its Liberty
 # limits (2.6 pF and 2.5 ns) lie below that load, although its tables reach
