@@ -59,3 +59,18 @@ others are make targets, and CI runs the first three of them.
      - the stage's grid with the north VDD pad's join taken out
      - ``FLOW STOP: 1 of 8 core supply pads have no join of their own to
        the ring``; exits 1 (``make chip-pdn-bad``)
+   * - clock report page (``scripts/clock_report.py --document``)
+     - a skew limit of 0.1 ns, an arrival line whose time reads
+       ``none``, and a missing fast-corner arrival file
+     - ``FAIL slow: skew 0.272 ns over 0.10 ns``, ``FAIL clock report:
+       ... can't read ...`` and ``... arrivals_fast.tsv is missing``; each
+       exits 1 (``make clock-report-doc-bad``)
+   * - hand-off (``scripts/handoff.py``)
+     - an empty core abstract
+     - ``FAIL build/handoff_bad/tofh_core.lef: empty``; exits 1 and copies
+       nothing (``make handoff-bad``)
+   * - ECO stage's change list (``flow/tofh_core/eco.tcl``)
+     - ``tests/cases/eco_missing_instance.tcl``, a swap of an instance
+       that does not exist
+     - ``FLOW STOP: ECO: no instance u_readout.no_such_buffer``; exits 1
+       before a database is written (``make eco-bad``)

@@ -157,3 +157,14 @@ figure.
      - 78 pads
      - -
      - ``c4_power_ring.rst``
+   * - T5
+     - T4 with the repair on extracted wires moved into the ECO stage
+     - routed, ECO, fill, GDS, views; sign-off slack and electrical alone
+     - +0.151 (sign-off, every mode and corner)
+     - 0
+     - +0.100 (sign-off)
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 31,743 logic cells
+     - 668,931 (52.04%)
+     - ``t5_eco_stage.rst``
