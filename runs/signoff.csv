@@ -5,13 +5,13 @@ tofh_chip,cell_area_um2,0
 tofh_chip,core_area_um2,9.71569e+06
 tofh_chip,die_area_um2,9.71569e+06
 tofh_chip,excepted_endpoints,21
-tofh_chip,exceptions,13
-tofh_chip,hold_slack_ns,0.223481
+tofh_chip,exceptions,14
+tofh_chip,hold_slack_ns,0.223479
 tofh_chip,max_delays_ns,10
 tofh_chip,multicycles,3
 tofh_chip,period_ns,10
 tofh_chip,power_mw,42.8571
-tofh_chip,setup_slack_ns,0.073082
+tofh_chip,setup_slack_ns,0.073083
 tofh_chip,synth_cells,62
 tofh_chip,timed_endpoints,116
 tofh_chip,wire_length_um,30248.4
