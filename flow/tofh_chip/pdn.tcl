@@ -175,18 +175,36 @@ foreach entry [core_supply_pads] {
         stop_flow "no top metal is free for a join from [$pad getName] to the $net ring"
     }
 
+    # Strips
+    # The kit wants a slit in top metal wider than 30 um (rule Slt.c), so
+    # the join runs as parallel strips, each with its own patch and vias.
     lassign $join layer edges pin_layer pin_edges
+    lassign $edges j0 k0 j1 k1
+    set join_width [expr {$along_x ? $j1 - $j0 : $k1 - $k0}]
+    set gap [ord::microns_to_dbu $join_strip_gap]
+    set strip_count [expr {int(ceil(double($join_width + $gap) / ([ord::microns_to_dbu $join_strip_width] + $gap)))}]
+    set grid [ord::microns_to_dbu 0.01]
+    set strip_width [expr {(($join_width - ($strip_count - 1) * $gap) / $strip_count) / $grid * $grid}]
     set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
-    odb::dbSBox_create $wire [$tech findLayer $layer] {*}$edges IOWIRE
-    if {$pin_layer ne $layer} {
-        set patch [common $edges $pin_edges]
-        odb::dbSBox_create $wire [$tech findLayer $pin_layer] {*}$patch IOWIRE
-        add_vias $wire $patch
+    for {set index 0} {$index < $strip_count} {incr index} {
+        set start [expr {($along_x ? $j0 : $k0) + $index * ($strip_width + $gap)}]
+        if {$along_x} {
+            set strip [list $start $k0 [expr {$start + $strip_width}] $k1]
+        } else {
+            set strip [list $j0 $start $j1 [expr {$start + $strip_width}]]
+        }
+        odb::dbSBox_create $wire [$tech findLayer $layer] {*}$strip IOWIRE
+        if {$pin_layer ne $layer} {
+            set patch [common $strip $pin_edges]
+            odb::dbSBox_create $wire [$tech findLayer $pin_layer] {*}$patch IOWIRE
+            add_vias $wire $patch
+        }
+        if {$ring_layer ne $layer} {
+            add_vias $wire [common $strip $ring_edges]
+        }
     }
-    if {$ring_layer ne $layer} {
-        add_vias $wire [common $edges $ring_edges]
-    }
-    puts [format "%s joins the %s ring on %s" [$pad getName] $net $layer]
+    puts [format "%s joins the %s ring on %s in %d strips of %.2f um" [$pad getName] $net $layer \
+        $strip_count [ord::dbu_to_microns $strip_width]]
 }
 
 # Pads

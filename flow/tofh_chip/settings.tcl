@@ -49,12 +49,15 @@ set pad_sites_south {
 # chip power ring, in the band between the pads and the core, and TopMetal2
 # straps across the core between the pads of the west and east sides. The
 # ring has VDD outside and VSS inside. Every core supply pad joins it with
-# wires of its own, kept 5 um inside the pad's edges.
+# wires of its own, kept 5 um inside the pad's edges, in strips of at most
+# 20 um, because top metal wider than 30 um needs slits.
 set ring_layers {TopMetal2 TopMetal1}
 set ring_width 12
 set ring_spacing 5
 set ring_pad_offset 3
 set join_margin 5
+set join_strip_width 20
+set join_strip_gap 5
 set strap_layer TopMetal2
 set strap_width 10
 
