@@ -179,7 +179,8 @@ that exercises the case.
        sees.
      - medium
      - VDD outside and VSS inside, and a join of its own from every core
-       supply pad to its ring. The chip's grid stage stops when a core
+       supply pad to its ring, in strips of at most 20 um for the top
+       metal slit rule. The chip's grid stage stops when a core
        supply pad has none, and the drop analysis has a source on each
        of the eight joins.
      - run C4; ``make chip-pdn-bad``; chip sign-off ir check;

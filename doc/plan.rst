@@ -279,7 +279,10 @@ TopMetal2 along the north and south sides and on TopMetal1 along the west
 and east. The TopMetal2 straps run between the west and east sides, so a
 VDD strap crosses the VSS ring to reach its own. Each of the eight core
 supply pads (one VDD and one VSS pad a side) joins the ring of its net
-with a wire of its own, which keeps 5 um inside the pad's edges:
+with a wire of its own, which keeps 5 um inside the pad's edges. The
+wire is drawn as three strips 5 um apart (18.33 um wide for VDD, 20 um
+for VSS), because the kit wants a slit in top metal wider than 30 um
+(rule Slt.c), and each strip has its own vias:
 
 .. list-table::
    :header-rows: 1

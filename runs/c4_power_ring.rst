@@ -226,3 +226,11 @@ Not checked
 * The pads' own current is left out of the drop analysis, as in C3.
 * The current per pad is our sum over the exported segments, not a
   figure of the sign-off command.
+
+Afterwards
+----------
+
+The release's first call (run C5, ``runs/release_1_0.rst``) ran the
+kit's main deck on these joins and failed rule Slt.c on all eight: a
+single top-metal shape 65 or 70 um wide needs slits past 30 um. The
+joins are now drawn as three strips 5 um apart, and run C6 checks them.
