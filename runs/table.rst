@@ -168,3 +168,50 @@ figure.
      - 31,743 logic cells
      - 668,931 (52.04%)
      - ``t5_eco_stage.rst``
+   * - T6 (release, first call)
+     - T5 at commit ``59f07dc``; ``make signoff SIGNOFF_FLAGS=--release``
+       from an empty build folder
+     - routed, ECO, fill, GDS, views; whole sign-off PASS
+     - +0.151 (sign-off)
+     - 0
+     - +0.100 (sign-off)
+     - 0
+     - 0
+     - 31,743 logic cells
+     - 668,931 (52.04%)
+     - ``release_1_0.rst``
+   * - C5 (chip, release, first call)
+     - pads and the T6 core, C4's joins
+     - pad ring, grid, routing, seal ring and fill; whole sign-off FAIL
+       (DRC, Slt.c on the eight pad joins)
+     - +0.073 (sign-off through the core's views)
+     - 0
+     - +0.223 (sign-off)
+     - 0
+     - 8 DRC markers (Slt.c.TM1 2, Slt.c.TM2 6)
+     - 78 pads
+     - -
+     - ``release_1_0.rst``
+   * - T7 (release 1.0)
+     - T6 at commit ``8897598``; ``make signoff SIGNOFF_FLAGS=--release``
+       from an empty build folder
+     - routed, ECO, fill, GDS, views; whole sign-off PASS
+     - +0.151 (sign-off)
+     - 0
+     - +0.100 (sign-off)
+     - 0
+     - 0
+     - 31,743 logic cells
+     - 668,931 (52.04%)
+     - ``release_1_0.rst``
+   * - C6 (chip, release 1.0)
+     - pads and the T7 core, pad joins in strips
+     - pad ring, grid, routing, seal ring and fill; whole sign-off PASS
+     - +0.073 (sign-off through the core's views), +0.217 (flat)
+     - 0
+     - +0.223 (sign-off), +0.101 (flat)
+     - 0
+     - 0 router markers, 0 antenna nets, 0 DRC
+     - 78 pads
+     - -
+     - ``release_1_0.rst``
