@@ -90,9 +90,10 @@ rails.
 
 The workload run draws 42.9 mW at the typical corner, 24.8 mW in the
 core and 18.1 mW in the pads (run C3). The static drop from the pads to
-the block's pins is 0.194% on VDD and 0.165% on VSS, with a source on the
-join of each of the eight core supply pads (run C4). The north and south
-pads carry 1.3 to 3.0 mA each and the west and east ones about 8 mA.
+the block's pins is 0.199% on VDD and 0.175% on VSS, with a source on the
+join of each of the eight core supply pads (run C6, release 1.0). In run
+C4 the north and south pads carried 1.3 to 3.0 mA each and the west and
+east ones about 8 mA.
 
 Power-up and reset
 ~~~~~~~~~~~~~~~~~~
@@ -421,19 +422,19 @@ pins within 1.5%. The two drops add.
      - 0.059%
      - T4, ``make signoff``
    * - chip, pads to the block's pins
-     - 0.194%
-     - 0.165%
-     - C4, sign-off ir check
+     - 0.199%
+     - 0.175%
+     - C6, sign-off ir check
    * - sum
-     - 0.233%
-     - 0.224%
+     - 0.238%
+     - 0.234%
      -
 
 The block draws nothing on TopMetal2, and the chip's straps cross it
 there. Its worst DC current density is 10.9% of the LEF limit, on Metal1
-(run T4, ``make electromigration``). On the chip the worst is 6.9% as
-read on TopMetal1, and 2.5% on the block's TopMetal1 pins with 1.8% on
-the vias onto them (run C4, ``make electromigration-chip``).
+(run T4, ``make electromigration``). On the chip the worst is 13.5%, on
+a single-cut via of a pad join, and 2.5% on the block's TopMetal1 pins
+with 1.8% on the vias onto them (run C6, ``make electromigration-chip``).
 
 Antenna diodes
 ~~~~~~~~~~~~~~
