@@ -111,7 +111,7 @@ it.
   move on one stage a cycle unless the router stalls. A stall needs at
   least 11 waiting entries in the launch bank's queue, so that bank stays
   busy until the front end is empty. We simulated the RTL with a monitor
-  beside the idle register (Poppy, seed 1, not kept in the bench), over a
+  beside the idle register (the simulator, seed 1, not kept in the bench), over a
   sweep of hit timings against the ``acquire`` write and 60 rounds of
   traffic with readouts and router stalls. The mutant's value differed
   only within seven ``clk_core`` cycles of ``acquire`` falling. A status
@@ -141,7 +141,7 @@ it.
   entry can only make the hit issue later, which may move it into the
   next frame, and make the pops pause longer when hits spread over one
   bank fill its queue during a readout. On a copy of the RTL with the
-  mutation the queues run had 229 stall cycles against 226 (Poppy, seed
+  mutation the queues run had 229 stall cycles against 226 (the simulator, seed
   1) and passed. The Lugoj-TOFH interface specification places the frame
   boundary by the order of issue into the bank, and bounds neither that
   pause nor the wait of a contended hit (sections Throughput and
