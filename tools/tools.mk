@@ -89,3 +89,40 @@ export SCAN_SIMULATOR ?= poppy sim -f {filelist} --top {top} -nospecify
 # Simulator for the four-state reset check: {filelist}, {top} and {work} are
 # filled in by scripts/reset_xcheck.py
 export RESET_SIMULATOR ?= poppy sim -f {filelist} --top {top} -nospecify --threads 3
+
+# Equivalence of the finished netlist with the RTL
+# The layout's netlist, scan included, against the same reference as
+# above, with scan_en held at 0. For ECO 1 this is the proof that the
+# change list on release 1.0's layout makes the patched RTL.
+.PHONY: equivalence-final
+
+equivalence-final: $(CORE_EQCHECK)/final_passed
+
+$(CORE_EQCHECK)/final_job.yaml: tools/eqcheck_final_job.yaml
+	mkdir -p $(CORE_EQCHECK)
+	sed -e 's|@KIT_REF@|$(KIT_REF)|g' tools/eqcheck_final_job.yaml > $@
+
+$(CORE_EQCHECK)/final_passed: $(CORE_BUILD)/final/tofh_core.v $(CORE_SYNTH)/tofh_core.v $(CORE_EQCHECK)/ref.v \
+    $(CORE_EQCHECK)/final_job.yaml
+	rm -f $@
+	cd "$$(realpath $(CORE_BUILD))" && $(EQCHECK) --config eqcheck/final_job.yaml > eqcheck/final.out 2>&1; \
+	    status=$$?; grep Verdict eqcheck/final.out; exit $$status
+	touch $@
+
+# The proof must fail on a netlist without the change: release 1.0's
+# finished core against the reference of the ECO's build.
+EQCHECK_UNCHANGED_NETLIST ?= build/tofh_core/final/tofh_core.v
+
+.PHONY: equivalence-final-bad
+
+equivalence-final-bad: $(CORE_EQCHECK)/ref.v $(CORE_EQCHECK)/final_job.yaml
+	@mkdir -p $(CORE_BUILD)/unchanged
+	@cp $(EQCHECK_UNCHANGED_NETLIST) $(CORE_BUILD)/unchanged/tofh_core.v
+	@sed -e "s|'final/tofh_core.v'|'unchanged/tofh_core.v'|" -e 's|eqcheck/final|eqcheck/unchanged|g' \
+	    $(CORE_EQCHECK)/final_job.yaml > $(CORE_EQCHECK)/unchanged_job.yaml
+	@cd "$$(realpath $(CORE_BUILD))" && $(EQCHECK) --config eqcheck/unchanged_job.yaml > eqcheck/unchanged.out 2>&1; \
+	status=$$?; grep Verdict eqcheck/unchanged.out; \
+	if [ $$status -ne 1 ] || ! grep -q 'Verdict: NOT-EQUIVALENT' eqcheck/unchanged.out; then \
+	    echo "equivalence-final-bad: the netlist without the change passed"; exit 1; \
+	fi; \
+	echo "equivalence-final-bad: the netlist without the change was refused"
