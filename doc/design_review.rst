@@ -185,3 +185,119 @@ that exercises the case.
        of the eight joins.
      - run C4; ``make chip-pdn-bad``; chip sign-off ir check;
        ``make electromigration-chip``
+
+Release 1.1
+-----------
+
+The plan of the saturation flag (the plan's section on release 1.1) was
+given to one reviewer with the requirements and the interface
+specification and nothing else, before the patch was written. The rows
+below are its findings, with what was done about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - ECO-1
+     - The ECO stage knew only ``swap``, ``buffer`` and ``remove``, and
+       checked every change against the database before the first was
+       made, so a list that adds gates, registers and nets, and connects
+       to nets that earlier items make, could not be written or would
+       stop the stage.
+     - high
+     - The stage takes ``add``, ``register``, ``net`` and ``connect``,
+       and its check before the changes counts cells and nets from the
+       item that makes them. A net may be named by a pin
+       (``INSTANCE/PIN``).
+     - ``make eco-add-bad``; run T8
+   * - ECO-2
+     - The nearest leaf with room may be a gated leaf. A clamp register
+       on ``result_value``'s leaf, gated by ``add_valid``, would hold 1
+       while its bank idles and keep the flag set against every clear;
+       on a ``clear_data`` leaf it would never take a clamp.
+     - high
+     - No fault in the stage as built: it takes only a leaf of the same
+       tree as the named neighbour's clock pin, traced up through
+       buffers and inverters, and a clock gate ends a tree, so a gated
+       leaf is never taken for a register whose neighbour is on the free
+       ``clk_core`` tree. All ten neighbours are on that tree. The plan
+       now says so.
+     - equivalence of the finished netlist with the patched RTL
+       (``make eco1-equivalence``); bench run ``test=saturation`` on the
+       netlist in sign-off
+   * - ECO-3
+     - The plan named release 1.0's finished database as the start, but
+       the ECO stage read the route stage's database, and finishing reads
+       the ECO stage's, which would rerun release 1.0's repair or make a
+       cycle.
+     - high
+     - The ECO runs in its own build folder. Its ECO stage reads release
+       1.0's ``final/tofh_core.odb`` and chain file, and its own
+       finishing and view stages follow. ``signoff/tofh_core_eco1.toml``
+       and ``signoff/tofh_chip_eco1.toml`` carry the ``[frozen]``
+       tables.
+     - ``make signoff``; release 1.0's rebuilt ECO and final DEF equal
+       run T7's byte for byte (run T8)
+   * - ECO-4
+     - The new-leaf fallback could give a parent with 8 children a
+       ninth, or copy a clock gate without its enable, and a register on
+       a new leaf has no chained neighbour on it.
+     - medium
+     - The stage copies only a buffer and stops when the parent has no
+       room, or when the leaf has no chained register, instead of
+       breaking a limit. None of the ten registers needed the fallback.
+     - run T8 log; sign-off electrical check
+   * - ECO-5
+     - A clear decoded from the held request registers alone stays
+       active until the next frame, so a later clamp would be cleared a
+       cycle after it is set.
+     - medium
+     - No fault in the design as built: the decode includes the
+       difference of the synchronized request toggle and the acknowledge
+       toggle, which lasts exactly one ``clk_core`` cycle a request, as
+       in release 1.0's register file. The plan now names the terms.
+     - bench run ``test=saturation`` (clamp after a clear with no SPI
+       traffic); sign-off crossings check
+   * - ECO-6
+     - New cells legalized into free sites of a routed layout can sit
+       under Metal1 and Metal2 wires of nets that are not routed again.
+     - medium
+     - No change: the router's repair passes move such wires (629
+       violations in the first pass of run T8, none after the second),
+       and the stage stops on any marker of the router's check.
+     - run T8; sign-off routing and DRC checks
+   * - ECO-7
+     - The path into the clamp register was called an AND tree of three
+       levels, but it has a 5-bit carry chain, and every ``base_value``
+       net gains a load.
+     - low
+     - The plan gives the path as it is. The record gives the slack of
+       the new registers and of the add before and after.
+     - run T8 timing
+   * - ECO-8
+     - The flag nets run 0.9 to 2.3 mm, not 1.9 to 2.2 mm.
+     - low
+     - Corrected in the plan. The clock trunk is not changed by the ECO.
+     - run T8
+   * - ECO-9
+     - A read whose request is taken in the cycles around a set is not
+       pinned down, and a clamped or loaded counter breaks the rule that
+       the values read add up to the accepted hits.
+     - low
+     - The specification gives the cycle at which a read takes the
+       flags, leaves a set in that window free, and limits the sum rule
+       to counters never loaded or saturated.
+     - bench run ``test=saturation``
+   * - ECO-10
+     - A proof against the resynthesized netlist alone does not prove
+       the layout equal to the RTL.
+     - low
+     - The eqcheck reference is the patched RTL itself, written by
+       synthesis' reference writer, and the sign-off's rtl check compares
+       the finished netlist with the patched sources too.
+     - ``make eco1-equivalence``; sign-off rtl and equiv checks

@@ -203,7 +203,10 @@ burst.
 Counters
 ~~~~~~~~
 
-Counters are 32 bits and saturate at ``0xFFFF_FFFF``. After ``rst_n`` the
+Counters are 32 bits and saturate at ``0xFFFF_FFFF``. An update that would
+take a counter past that value writes ``0xFFFF_FFFF`` and sets
+``FLAGS.saturated`` (release 1.1), so the host can end the frame at once
+instead of finding the clamped counter in the readout. After ``rst_n`` the
 core writes zero into all 8,192 counters before it takes any link word or
 starts a readout. This takes 1,024 ``clk_core`` cycles, after which
 ``STATUS.ready`` is 1. Until then the link receiver is not ready and a
@@ -255,7 +258,9 @@ Hits keep flowing during a readout. An increment counts in the old frame
 if it is issued into its bank before the read-and-clear of its counter,
 and in the new frame otherwise. No increment is lost or counted twice:
 over any sequence of frames, the sum of the values read for a counter
-plus its current value equals the accepted hits for that counter.
+plus its current value equals the accepted hits for that counter, as
+long as the counter was never loaded with ``COUNTER_LOAD`` and never
+saturated.
 
 When the last word has left, ``FLAGS.readout_done`` is set and
 ``STATUS.readout_busy`` returns to 0. A start while a readout runs or
@@ -333,11 +338,13 @@ first acquisition.
      - ``FLAGS``
      - R, write 1 to clear
      - bit 0 ``readout_done``, bit 1 ``write_refused``, bit 2
-       ``link_drop``, bit 3 ``start_refused``
+       ``link_drop``, bit 3 ``start_refused``, bit 4 ``saturated``
+       (release 1.1)
    * - 0x04
      - ``IRQ_ENABLE``
      - RW
-     - bits 3:0 enable the ``FLAGS`` bits onto ``irq``
+     - bits 4:0 enable the ``FLAGS`` bits onto ``irq`` (bit 4 from
+       release 1.1)
    * - 0x05
      - ``COMMAND``
      - W
@@ -421,10 +428,29 @@ Status and flags
   frame has left.
 * ``link_ready`` is 1 while the link receiver takes words.
 * ``link_drop`` is set when ``DROP_LINK`` changes.
+* ``saturated`` is set when an increment of a counter in any bank would
+  pass ``0xFFFF_FFFF`` and is clamped. An increment of more than one, from
+  hits that merged in a coalescing queue, counts the same way. A
+  ``COUNTER_LOAD`` of ``0xFFFF_FFFF`` and the read-and-clear of a readout
+  never set it, and a readout does not clear it.
+
+A ``FLAGS`` bit is set on the ``clk_core`` edge on which its event is
+taken. For ``saturated`` that is the edge that writes the clamped value
+into the counter, the edge that ``PROBE.latency`` counts as the write, so
+the flag follows the clamped write by zero cycles. A read shows the
+flags as they stand when the core takes the request, two to four
+``clk_core`` cycles after edge 8 of the frame. A flag set within that
+window may or may not show in that read, and shows in the next. When a set and a write of 1 to clear
+meet on the same edge, the set wins and the bit stays 1. Write 1 to clear
+works for every bit, and a write of 0 leaves a bit as it is.
 
 ``irq`` is 1 while any ``FLAGS`` bit and its ``IRQ_ENABLE`` bit are both
 1. It is a level, so the host may sample it at any time; after a change
-it holds its new value for at least two ``clk_core`` cycles.
+it holds its new value for at least two ``clk_core`` cycles. It follows a
+change of ``FLAGS`` or ``IRQ_ENABLE`` one ``clk_core`` cycle later, or two
+when ``irq`` itself changed in the cycle before. So ``irq`` rises at most
+two cycles after the edge that writes a clamped counter, with
+``IRQ_ENABLE`` bit 4 set.
 
 Guarded registers
 ~~~~~~~~~~~~~~~~~
@@ -474,6 +500,8 @@ Where two requests meet on one counter or resource, the outcome is:
   for read-and-clear above.
 * A write to a guarded register while ``acquire`` = 1 or before
   ``idle``: refused and flagged.
+* A flag set and a write of 1 to clear that flag on the same edge: the
+  flag stays set.
 * Two SPI frames cannot overlap, so register accesses are in frame order.
 
 Resets
@@ -495,7 +523,8 @@ Resets
      - 8 cycles of ``clk_core`` and 8 of ``clk_link``
      - resets the link receiver, empties the event FIFO and marks the
        trigger time invalid; registers, counters, bin edges and the rest
-       of the core keep working
+       of the core keep working, and increments already popped still
+       reach their counters and may set ``FLAGS.saturated``
 
 ``clk_core`` and ``clk_link`` must run during both resets. ``spi_sck`` need
 not run.

@@ -379,6 +379,130 @@ the core block and the wires from the pads to the core, with no standard
 cells to repair, and a change in the core reaches it through the core's
 views and GDS.
 
+Release 1.1: counter saturation flag
+------------------------------------
+
+Release 1.1 adds ``FLAGS.saturated`` and its ``IRQ_ENABLE`` bit, as the
+interface specification describes them. It is made as a functional ECO
+on release 1.0's finished core, so that release 1.0 keeps building and
+signing off exactly as it did. The RTL and testbench changes are a patch
+(``eco/eco1.patch``), which make applies to a copy of the sources under
+``build/eco1/src``. The layout change is a change list
+(``eco/eco1_changes.tcl``) that the ECO stage makes on release 1.0's
+finished database. That stage runs in a build folder of its own
+(``build/tofh_core_eco1``), reads ``final/tofh_core.odb`` and the scan
+chain file from release 1.0's folder, and is followed by its own
+finishing and view stages, so release 1.0's stages are never rerun for
+it.
+
+Function
+~~~~~~~~
+
+The clamp is found where the add happens. In each bank's add stage
+(edge 13) the sum ``{1'b0, base_value} + add_count`` is 33 bits, and bit
+32 is the clamp. A new register ``result_saturated`` beside
+``result_value`` takes that bit for an increment, and 0 for a load or a
+read-and-clear. It is 1 in the cycle after edge 13, so the register
+file's ``flags[4]`` takes the OR of the eight banks on edge 14, the edge
+on which the SRAM write port latches the clamped value. The flag
+therefore follows the clamped write by zero cycles, and ``irq`` follows
+the flag one cycle later, or two when ``irq`` changed in the cycle
+before. ``IRQ_ENABLE`` and the read values of ``FLAGS`` and
+``IRQ_ENABLE`` grow to 5 bits. Throughput and the 14-cycle latency do
+not change, because the new register sits beside the pipeline and
+stalls nothing.
+
+Added registers
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - count
+     - placed
+   * - ``g_bank[b].u_bank.u_update.result_saturated``
+     - 8
+     - in the bank's channel, next to its ``result_value[31]``
+   * - ``u_regfile.flags[4]``
+     - 1
+     - next to ``flags[3]`` in the west column
+   * - ``u_regfile.irq_enable[4]``
+     - 1
+     - next to ``irq_enable[3]``
+
+Logic in the layout
+~~~~~~~~~~~~~~~~~~~
+
+No tool computes the patch, so the change list gives the gates, and the
+resynthesized patched RTL is the reference that the equivalence checker
+holds the finished netlist to. The gates reuse nets that the layout
+already has, so nothing of the bank's add is built twice:
+
+* ``base_value``, the forward select's output, is the D input of the
+  bank's 32 ``clear_data`` registers, which capture it for the readout.
+* ``add_valid && !add_clear && !add_load`` is the D input of
+  ``result_increment``.
+* The count has 5 bits (``COALESCE_ENTRIES`` = 16) and is at most 19, so
+  the sum passes 32 bits exactly when ``base_value[31:5]`` is all ones
+  and ``base_value[4:0] + add_count`` carries out of bit 4. That is an
+  AND of 27 bits and a 5-bit carry chain, 24 cells a bank.
+
+In the register file, ``flags[4]`` is set by the OR of the eight bank
+registers and cleared by a ``FLAGS`` write with bit 4, with the set
+winning. The write is decoded again from the same terms as in release
+1.0: the synchronized request toggle against the acknowledge toggle,
+which differ for exactly one ``clk_core`` cycle a request, the guard
+``spi_armed``, and the held request registers. ``irq_enable[4]`` takes
+bit 4 of an ``IRQ_ENABLE`` write in that cycle. Release 1.0's
+``irq_next`` net, the OR of the four enabled flags, gets an OR gate with
+``flags[4] & irq_enable[4]``, and its one load moves to the new gate, so
+the D logic of ``irq`` and ``irq_recent`` stays as it was.
+``read_data[4]`` keeps its old D logic behind a new OR gate, which adds
+``flags[4]`` and ``irq_enable[4]`` for their two addresses in the cycle
+of a read request. No cell of release 1.0 is removed.
+
+The eight flag nets run from the bank channels (x from 900 to 1,980 um,
+y from 490 to 1,940 um) to the register file near x = 590 um,
+y = 1,390 um, that is 0.9 to 2.3 mm each. They have a full cycle, less
+0.3 ns of uncertainty, and the repair in the ECO stage buffers them
+against the slew, capacitance and wire length limits. The path into a
+bank's new register starts at the ``read_value`` and forward registers,
+like the add, and ends after a 5-bit carry chain (six cells) and an AND,
+where the add has a 32-bit carry and the saturation select. Each
+``base_value`` net gains one gate input.
+
+Placement, clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every cell of release 1.0 keeps its place. Each new cell starts at the
+instance that the change list names beside it, and is legalized into the
+nearest free sites while every other cell is locked. The fill is taken
+out first and placed again by the finishing stage.
+
+Each new register goes on the nearest ``clk_core`` leaf net that has
+fewer than 8 sinks, because the Liberty fanout limit of 8 binds the tree.
+If no such leaf lies within 100 um, the stage adds a leaf buffer of the
+nearest leaf's master on that leaf's parent net. The reset and scan
+enable come from the nearest net of the same buffer tree with fewer than
+8 loads. Each register joins the chain of the nearest scan register on
+its own leaf, right after it, so no lockup latch is needed, and the
+stage writes the new chain order for the scan shift simulation. Eight
+chains of about 1,640 registers each grow by 10 registers in all.
+
+Only the nets whose pins changed lose their wires, and the router routes
+them again incrementally. The ECO stage then repairs setup and hold on
+extracted wires as in release 1.0, and the finishing stage fills and
+writes the layout.
+
+The chip
+~~~~~~~~
+
+The core's ports, pins, outline and abstract stay as they are, so the
+chip's layout does not change. The chip of release 1.1 is release 1.0's
+chip database with the new core views, and its GDS is release 1.0's
+chip GDS with the core cell replaced by the new core's GDS.
+
 Budgets
 -------
 
