@@ -21,7 +21,7 @@ EXTRACTION_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 PYTHON_EXE ?= python3
 
 .PHONY: floorplan pdn place picture check-floorplan check-floorplan-bad early FORCE
-.PHONY: cts route eco eco-bad final views clock-report clock-report-bad
+.PHONY: cts route eco eco-bad eco-add-bad final views clock-report clock-report-bad
 
 # Layout stages
 # Each stage reads the database of the one before. Its stamp holds the
@@ -89,16 +89,25 @@ $(CORE_BUILD)/route/route.odb $(CORE_BUILD)/route/route.def &: $(CORE_BUILD)/rou
 	$(call run_stage,route)
 
 # Named changes and repair on the routed layout
+# A functional ECO starts from a finished core instead, named with
+# CORE_ECO_START, and the chain file of that core, and writes the new
+# chain order beside its database.
 CORE_ECO_CHANGES ?= $(CORE_FLOW)/eco_changes.tcl
+CORE_ECO_START ?=
+CORE_SCAN_CHAINS_START ?=
+CORE_SCAN_CHAINS ?= $(CORE_BUILD)/place/scan_chains.txt
+ECO_INPUTS := $(or $(CORE_ECO_START),$(CORE_BUILD)/route/route.odb) $(CORE_SCAN_CHAINS_START)
+ECO_START := $(if $(CORE_ECO_START),FLOW_ECO_START=$(CORE_ECO_START) FLOW_SCAN_CHAINS=$(CORE_SCAN_CHAINS_START) \
+    FLOW_SCAN_CHAINS_OUT=$(CORE_BUILD)/eco/scan_chains.txt)
 
 eco: $(CORE_BUILD)/eco/eco.odb
 
-$(CORE_BUILD)/eco/inputs.sha: $(CORE_BUILD)/route/route.odb $(CORE_FLOW)/eco.tcl $(CORE_ECO_CHANGES) \
-    $(CORE_MODE_CONSTRAINTS) $(CORE_SETUP) $(PNR_HOOKS) FORCE
+$(CORE_BUILD)/eco/inputs.sha: $(ECO_INPUTS) $(CORE_FLOW)/eco.tcl $(CORE_FLOW)/eco_cells.tcl flow/common/scan.tcl \
+    $(CORE_ECO_CHANGES) $(CORE_MODE_CONSTRAINTS) $(CORE_SETUP) $(PNR_HOOKS) FORCE
 	$(content_stamp)
 
 $(CORE_BUILD)/eco/eco.odb $(CORE_BUILD)/eco/eco.def &: $(CORE_BUILD)/eco/inputs.sha
-	$(call run_stage,eco,,,FLOW_ECO_CHANGES=$(CORE_ECO_CHANGES))
+	$(call run_stage,eco,,,FLOW_ECO_CHANGES=$(CORE_ECO_CHANGES) $(ECO_START))
 
 # The stage must refuse a change list that names a missing instance, and
 # stop before it writes a database.
@@ -110,6 +119,17 @@ eco-bad: $(CORE_BUILD)/route/route.odb
 	    echo "eco-bad: the stage took a change list with a missing instance"; exit 1; \
 	fi; \
 	echo "eco-bad: the change list with a missing instance was refused"
+
+# The stage must refuse an added cell whose pin is to go on a net that
+# nothing makes, before it writes a database.
+eco-add-bad: $(CORE_BUILD)/route/route.odb
+	@mkdir -p $(CORE_BUILD)/eco
+	@$(call run_stage,eco,,_add_bad,FLOW_ECO_CHANGES=tests/cases/eco_unknown_net.tcl) > /dev/null; status=$$?; \
+	grep '^FLOW STOP' $(CORE_BUILD)/eco/eco_add_bad.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FLOW STOP: ECO: no net eco_missing_net' $(CORE_BUILD)/eco/eco_add_bad.log; then \
+	    echo "eco-add-bad: the stage took a connection to a net that nothing makes"; exit 1; \
+	fi; \
+	echo "eco-add-bad: the connection to a net that nothing makes was refused"
 
 # Fill, netlist, DEF and GDS
 CORE_FINAL := $(CORE_BUILD)/final
@@ -586,10 +606,14 @@ SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) final views chip-final pad-list
+	$(MAKE) eco1
 	status=0; \
 	signoff run signoff/tofh_core.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tofh_chip.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	signoff run signoff/tofh_core_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/tofh_chip_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k eco1-own-checks || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
@@ -614,9 +638,10 @@ ci-model:
 	    echo "ci-model: the spread check accepted the plain hash"; exit 1; fi
 	@echo "ci-model: the spread check rejects the plain hash"
 
-ci-function:
+ci-function: eco1-source
 	signoff run signoff/tofh_core.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/core_function
 	signoff run signoff/tofh_chip.toml --only lock,design,bench --out $(CI_OUT)/chip_function
+	signoff run signoff/tofh_core_eco1.toml --only lock,design,bench --out $(CI_OUT)/core_eco1_function
 
 ci-early: place chip-synth
 	signoff run signoff/tofh_core.toml --early $(CORE_BUILD)/place/placed.def --out $(CI_OUT)/core_early
@@ -627,11 +652,11 @@ ci-early: place chip-synth
 .PHONY: scan-shift scan-shift-broken
 
 scan-shift: $(CORE_FINAL)/tofh_core.v
-	python3 scripts/scan_shift_sim.py --netlist $< --chains $(CORE_BUILD)/place/scan_chains.txt \
+	python3 scripts/scan_shift_sim.py --netlist $< --chains $(CORE_SCAN_CHAINS) \
 	    --work $(CORE_BUILD)/scan_shift
 
 scan-shift-broken: $(CORE_FINAL)/tofh_core.v
-	python3 scripts/scan_shift_sim.py --netlist $< --chains $(CORE_BUILD)/place/scan_chains.txt \
+	python3 scripts/scan_shift_sim.py --netlist $< --chains $(CORE_SCAN_CHAINS) \
 	    --work $(CORE_BUILD)/scan_shift_broken --break-chain 3
 
 # Hand-off
@@ -641,7 +666,8 @@ scan-shift-broken: $(CORE_FINAL)/tofh_core.v
 # file beside them, so the constraints of both levels sit together.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_BAD ?= build/handoff_bad
-HANDOFF_FILES = --add gds $(CHIP_FINAL)/tofh_chip.gds $(CORE_FINAL)/tofh_core.gds \
+CHIP_GDS ?= $(CHIP_FINAL)/tofh_chip.gds
+HANDOFF_FILES = --add gds $(CHIP_GDS) $(CORE_FINAL)/tofh_core.gds \
     --add lef $(CORE_VIEWS_DIR)/tofh_core.lef \
     --add lib $(filter %.lib,$(CORE_VIEWS)) \
     --add netlist $(CHIP_FINAL)/tofh_chip.v $(CORE_FINAL)/tofh_core.v \
@@ -653,24 +679,39 @@ HANDOFF_FILES = --add gds $(CHIP_FINAL)/tofh_chip.gds $(CORE_FINAL)/tofh_core.gd
 # dirty.
 HANDOFF_GENERATED = --generated doc/pad_list.rst --generated doc/clock_report.rst
 
-.PHONY: handoff handoff-collect handoff-bad
+.PHONY: handoff handoff-copy handoff-collect handoff-bad
 
-handoff: final views chip-final chip-spef pad-list clock-report-doc
-	python3 scripts/handoff.py --output $(HANDOFF_DIR) $(HANDOFF_FILES) $(HANDOFF_GENERATED)
+# HANDOFF_RELEASE=1.0 gathers release 1.0 in place of release 1.1.
+HANDOFF_RELEASE ?= 1.1
+
+handoff:
+ifeq ($(HANDOFF_RELEASE),1.0)
+	$(MAKE) final views chip-final chip-spef pad-list clock-report-doc
+	$(MAKE) handoff-copy
+else ifeq ($(HANDOFF_RELEASE),1.1)
+	$(MAKE) eco1 chip-spef pad-list
+	$(MAKE) $(ECO1) clock-report-doc handoff-copy
+else
+	@echo "handoff: no release $(HANDOFF_RELEASE); the releases are 1.0 and 1.1"; exit 1
+endif
+
+handoff-copy:
+	python3 scripts/handoff.py --release $(HANDOFF_RELEASE) --output $(HANDOFF_DIR) $(HANDOFF_FILES) \
+	    $(HANDOFF_GENERATED)
 
 # The same from the build folders as they stand, without building. The
 # manifest says so, because its commit need not be the one they were
 # built from.
 handoff-collect:
-	python3 scripts/handoff.py --output $(HANDOFF_DIR) $(HANDOFF_FILES) $(HANDOFF_GENERATED) \
-	    --note "collected from the build folders as they stood, not built by make handoff"
+	python3 scripts/handoff.py --release $(HANDOFF_RELEASE) --output $(HANDOFF_DIR) $(HANDOFF_FILES) \
+	    $(HANDOFF_GENERATED) --note "collected from the build folders as they stood, not built by make handoff"
 
 # The hand-off must refuse an empty abstract and copy nothing.
 handoff-bad:
 	@rm -rf $(HANDOFF_BAD)
 	@mkdir -p $(HANDOFF_BAD)
 	@: > $(HANDOFF_BAD)/tofh_core.lef
-	@python3 scripts/handoff.py --output $(HANDOFF_BAD)/handoff \
+	@python3 scripts/handoff.py --release $(HANDOFF_RELEASE) --output $(HANDOFF_BAD)/handoff \
 	    $(subst $(CORE_VIEWS_DIR)/tofh_core.lef,$(HANDOFF_BAD)/tofh_core.lef,$(HANDOFF_FILES)) \
 	    > $(HANDOFF_BAD)/output.txt 2>&1; status=$$?; \
 	grep '^FAIL' $(HANDOFF_BAD)/output.txt; \
@@ -679,3 +720,87 @@ handoff-bad:
 	    echo "handoff-bad: the hand-off took an empty abstract"; exit 1; \
 	fi; \
 	echo "handoff-bad: the empty abstract was refused and nothing was copied"
+
+# ECO 1, release 1.1
+# The saturation flag as a change on release 1.0's finished core. The
+# RTL, model and testbench changes are a patch that is applied to a copy
+# of the sources, the layout change is a change list for the ECO stage,
+# and the chip keeps its own layout and takes the new core's views and
+# GDS. Each step runs in the same rules as release 1.0, with the
+# variables of ECO1.
+ECO1_SOURCE := build/eco1/src
+ECO1_PATCH := eco/eco1.patch
+ECO1_CORE_BUILD := build/tofh_core_eco1
+ECO1_CHIP_FINAL := build/tofh_chip_eco1/final
+ECO1_RTL := $(patsubst rtl/%,$(ECO1_SOURCE)/rtl/%,$(CORE_RTL))
+ECO1 := CORE_BUILD=$(ECO1_CORE_BUILD) CORE_RTL="$(ECO1_RTL)" CORE_ECO_START=$(CORE_FINAL)/tofh_core.odb \
+    CORE_ECO_CHANGES=eco/eco1_changes.tcl CORE_SCAN_CHAINS_START=$(CORE_BUILD)/place/scan_chains.txt \
+    CORE_SCAN_CHAINS=$(ECO1_CORE_BUILD)/eco/scan_chains.txt CHECKS_BUILD=build/checks_eco1 \
+    FLAT_BUILD=build/flat_eco1 CORE_IR_RUN=build/signoff/tofh_core_eco1 CHIP_IR_RUN=build/signoff/tofh_chip_eco1 \
+    CHIP_CORE_LEF=$(CORE_VIEWS_DIR)/tofh_core.lef CHIP_CORE_GDS=$(CORE_FINAL)/tofh_core.gds \
+    CHIP_GDS=$(ECO1_CHIP_FINAL)/tofh_chip.gds
+
+.PHONY: eco1 eco1-source eco1-core eco1-chip eco1-equivalence eco1-equivalence-bad eco1-own-checks
+
+# The finished netlist against the patched RTL, and the project's own
+# checks on the ECO's layout
+eco1-equivalence: eco1-core
+	$(MAKE) $(ECO1) equivalence-final
+
+# The proof must refuse release 1.0's netlist against the patched RTL.
+eco1-equivalence-bad: eco1-core
+	$(MAKE) $(ECO1) equivalence-final-bad
+
+eco1-own-checks: eco1-core
+	$(MAKE) -k $(ECO1) own-checks equivalence-final
+
+eco1: eco1-core eco1-chip
+
+# Sources: the frozen RTL, testbench and model with the patch applied
+eco1-source: $(ECO1_SOURCE)/patched
+
+$(ECO1_SOURCE)/inputs.sha: $(ECO1_PATCH) $(wildcard rtl/*.sv tb/*.sv model/*.py) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1_SOURCE)/patched: $(ECO1_SOURCE)/inputs.sha
+	rm -rf $(ECO1_SOURCE)/rtl $(ECO1_SOURCE)/tb $(ECO1_SOURCE)/model $@
+	cp -r rtl tb model $(ECO1_SOURCE)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO1_SOURCE) < $(ECO1_PATCH)
+	touch $@
+
+# The core: synthesis of the patched RTL, then the ECO stage on release
+# 1.0's finished core and the stages after it
+eco1-core: final eco1-source
+	$(MAKE) $(ECO1) synth final views
+
+# The chip: release 1.0's database, with the seal ring and fill drawn
+# again around the new core's GDS
+eco1-chip: $(ECO1_CHIP_FINAL)/tofh_chip.gds
+
+$(ECO1_CHIP_FINAL)/gds_inputs.sha: eco1-core chip-final FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(CHIP_FINAL)/tofh_chip.def $(ECO1_CORE_BUILD)/views/tofh_core.lef \
+	    $(ECO1_CORE_BUILD)/final/tofh_core.gds $(CHIP_FLOW)/sealring_fill.py > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1_CHIP_FINAL)/tofh_chip.gds: $(ECO1_CHIP_FINAL)/gds_inputs.sha
+	$(PYTHON_EXE) $(CHIP_FLOW)/sealring_fill.py --def $(CHIP_FINAL)/tofh_chip.def \
+	    --core-lef $(ECO1_CORE_BUILD)/views/tofh_core.lef --core-gds $(ECO1_CORE_BUILD)/final/tofh_core.gds \
+	    --output $@ 2>&1 | tee $(ECO1_CHIP_FINAL)/gds.log
+
+# Placement pictures of the change: the whole core and the register file,
+# new cells in red
+ECO1_PICTURE = $(PYTHON_EXE) scripts/eco_picture.py --def $(ECO1_CORE_BUILD)/final/tofh_core.def \
+    --start $(CORE_FINAL)/tofh_core.def $(addprefix --lef ,$(filter-out %_tech.lef,$(CORE_LEFS)))
+
+.PHONY: eco1-picture
+
+eco1-picture: runs/tofh_core_eco1.png runs/tofh_core_eco1_regfile.png
+
+runs/tofh_core_eco1.png: $(ECO1_CORE_BUILD)/final/tofh_core.def scripts/eco_picture.py
+	$(ECO1_PICTURE) --marker 14 --output $@
+
+runs/tofh_core_eco1_regfile.png: $(ECO1_CORE_BUILD)/final/tofh_core.def scripts/eco_picture.py
+	$(ECO1_PICTURE) --area 500 1300 700 1500 --output $@

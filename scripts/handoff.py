@@ -42,6 +42,7 @@ def main():
                         help="a folder of the hand-off and the files that go into it")
     parser.add_argument("--generated", action="append", default=[],
                         help="a tracked file that the build rewrites, which leaves the tree clean")
+    parser.add_argument("--release", required=True, help="the release that the files make up, as 1.1")
     parser.add_argument("--note", default="", help="a line for the manifest's head")
     arguments = parser.parse_args()
 
@@ -92,7 +93,7 @@ def main():
             return 1
         lines.append(f"{sha256(copy)}  {size:>11}  {target}  {source}")
 
-    head = [f"# commit {revision}"]
+    head = [f"# release {arguments.release}", f"# commit {revision}"]
     if rewritten:
         head.append(f"# rewritten by the build since the commit: {', '.join(rewritten)}")
     if arguments.note:
