@@ -604,9 +604,10 @@ OWN_CHECKS := scan-shift clock-report chip-clock-report flat-timing reset-xcheck
 # SIGNOFF_FLAGS=--release applies the release bars to both levels.
 SIGNOFF_FLAGS ?=
 
+# The two chip GDS files take most of the build, one thread each, so they
+# are drawn side by side.
 signoff:
-	$(MAKE) final views chip-final pad-list
-	$(MAKE) eco1
+	$(MAKE) -j2 final views chip-final pad-list eco1
 	status=0; \
 	signoff run signoff/tofh_core.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tofh_chip.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -779,7 +780,7 @@ eco1-core: final eco1-source
 # again around the new core's GDS
 eco1-chip: $(ECO1_CHIP_FINAL)/tofh_chip.gds
 
-$(ECO1_CHIP_FINAL)/gds_inputs.sha: eco1-core chip-final FORCE
+$(ECO1_CHIP_FINAL)/gds_inputs.sha: eco1-core $(CHIP_FINAL)/tofh_chip.def FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(CHIP_FINAL)/tofh_chip.def $(ECO1_CORE_BUILD)/views/tofh_core.lef \
 	    $(ECO1_CORE_BUILD)/final/tofh_core.gds $(CHIP_FLOW)/sealring_fill.py > $@.new

@@ -9,6 +9,32 @@ pads, the core power ring and straps, and the wires from the pads to the
 block's pins. The pad list (Lugoj-TOFH pad list) gives every site with
 its signal, pad cell, board timing and bond pad centre.
 
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - what it adds
+     - what changes for integration
+   * - 1.0
+     - the chip as specified
+     - the first hand-off
+   * - 1.1
+     - ``FLAGS.saturated`` and its ``IRQ_ENABLE`` bit (interface
+       specification, Status and flags), made as an ECO on release 1.0's
+       finished core
+     - new core views, netlists, SPEF and GDS of both levels. The block's
+       ports, pins, outline and the chip's own layout, netlist, pad list
+       and constraints are those of release 1.0. The block's abstract
+       differs only in its routing obstructions. Five scan chains are 1 to
+       4 registers longer.
+
+``make handoff`` gathers release 1.1. ``make handoff HANDOFF_RELEASE=1.0``
+gathers release 1.0, which make still builds from the same checkout, and
+the manifest names the release in its first line.
+
 The chip
 --------
 
@@ -224,7 +250,7 @@ the ``clk_core`` pad at 25 MHz (40 ns). Every pin is then timed against
    * - i = 0 to 7
      - ``link_data[i]``
      - ``rdo_data[i]``
-     - 810 to 811
+     - 810 to 811 in release 1.0, 811 to 815 in release 1.1
 
 In test mode the test clock muxes run the ``clk_link`` and ``spi_sck``
 domains on ``clk_core``, so the ``clk_link`` and ``spi_sck`` pins are
@@ -238,7 +264,9 @@ that ``rst_n`` clears the SPI frame in place of ``spi_cs_n`` and
 ``clk_core`` clocks it in place of ``spi_sck``, so the first 48
 rising edges of ``clk_core`` after ``rst_n`` rises form one SPI frame.
 The order of the registers in each chain is in the core's placement
-folder (``place/scan_chains.txt``).
+folder (``place/scan_chains.txt``), and for release 1.1 in the ECO's
+folder (``build/tofh_core_eco1/eco/scan_chains.txt``), where each of the
+ten new registers follows a register on its own clock leaf.
 
 Die and bond pads
 ~~~~~~~~~~~~~~~~~

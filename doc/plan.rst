@@ -487,8 +487,8 @@ nearest leaf's master on that leaf's parent net. The reset and scan
 enable come from the nearest net of the same buffer tree with fewer than
 8 loads. Each register joins the chain of the nearest scan register on
 its own leaf, right after it, so no lockup latch is needed, and the
-stage writes the new chain order for the scan shift simulation. Eight
-chains of about 1,640 registers each grow by 10 registers in all.
+stage writes the new chain order for the scan shift simulation. The
+eight chains of 810 or 811 registers grow by 10 registers in all.
 
 Only the nets whose pins changed lose their wires, and the router routes
 them again incrementally. The ECO stage then repairs setup and hold on

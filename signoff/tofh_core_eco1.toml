@@ -8,14 +8,12 @@ synth = "build/tofh_core_eco1/synth/tofh_core.v"
 def = "build/tofh_core_eco1/final/tofh_core.def"
 gds = "build/tofh_core_eco1/final/tofh_core.gds"
 
-# The ECO starts from release 1.0's finished core. Fill cells are taken
-# out where the new cells go and placed again by the finishing stage, so
-# they alone may differ.
+# The ECO starts from release 1.0's finished core. Its fill is taken out
+# and placed again around the new cells, which the check leaves aside.
 [frozen]
 start = "build/tofh_core/final/tofh_core.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells make way for the new cells and are placed again around them"
+reason = "a functional ECO on release 1.0's finished core: every start cell keeps its place, and ports, pins and outline stay"
 
 # Targets of the change, from its plan: 10 registers and 205 gates of the
 # change list, with up to 40 buffers of the repairs; no start cell moved
