@@ -614,7 +614,7 @@ signoff:
 	$(MAKE) -k own-checks || status=1; \
 	signoff run signoff/tofh_core_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tofh_chip_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k eco1-own-checks || status=1; \
+	$(MAKE) -k eco1-own-checks eco1-chip-frozen || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
@@ -742,6 +742,23 @@ ECO1 := CORE_BUILD=$(ECO1_CORE_BUILD) CORE_RTL="$(ECO1_RTL)" CORE_ECO_START=$(CO
     CHIP_GDS=$(ECO1_CHIP_FINAL)/tofh_chip.gds
 
 .PHONY: eco1 eco1-source eco1-core eco1-chip eco1-equivalence eco1-equivalence-bad eco1-own-checks
+.PHONY: eco1-chip-frozen eco1-chip-frozen-bad
+
+# The chip's own layout in release 1.1 is release 1.0's. The sign-off
+# command refuses a frozen start that equals the final layout, so this
+# comparison of the two DEF files stands in for its frozen check.
+eco1-chip-frozen: $(ECO1_CHIP_FINAL)/tofh_chip.def
+	cmp $(CHIP_FINAL)/tofh_chip.def $(ECO1_CHIP_FINAL)/tofh_chip.def
+	@echo "eco1-chip-frozen: the chip's DEF equals release 1.0's"
+
+# The comparison must fail on a copy with one pad cell moved.
+eco1-chip-frozen-bad: $(ECO1_CHIP_FINAL)/tofh_chip.def
+	@mkdir -p $(ECO1_CHIP_FINAL)/bad
+	@sed -e 's/^\(    - u_pad_irq .* ( \)\([0-9]*\) /\11000\2 /' \
+	    $(ECO1_CHIP_FINAL)/tofh_chip.def > $(ECO1_CHIP_FINAL)/bad/tofh_chip.def
+	@if cmp -s $(CHIP_FINAL)/tofh_chip.def $(ECO1_CHIP_FINAL)/bad/tofh_chip.def; then \
+	    echo "eco1-chip-frozen-bad: the moved pad passed"; exit 1; fi
+	@echo "eco1-chip-frozen-bad: the moved pad was found"
 
 # The finished netlist against the patched RTL, and the project's own
 # checks on the ECO's layout
@@ -776,18 +793,23 @@ $(ECO1_SOURCE)/patched: $(ECO1_SOURCE)/inputs.sha
 eco1-core: final eco1-source
 	$(MAKE) $(ECO1) synth final views
 
-# The chip: release 1.0's database, with the seal ring and fill drawn
-# again around the new core's GDS
+# The chip: a copy of release 1.0's DEF, which the frozen check holds to
+# the original, with the seal ring and fill drawn again around the new
+# core's GDS
 eco1-chip: $(ECO1_CHIP_FINAL)/tofh_chip.gds
 
-$(ECO1_CHIP_FINAL)/gds_inputs.sha: eco1-core $(CHIP_FINAL)/tofh_chip.def FORCE
+$(ECO1_CHIP_FINAL)/tofh_chip.def: $(CHIP_FINAL)/tofh_chip.def
 	@mkdir -p $(@D)
-	@sha256sum $(CHIP_FINAL)/tofh_chip.def $(ECO1_CORE_BUILD)/views/tofh_core.lef \
+	cp $< $@
+
+$(ECO1_CHIP_FINAL)/gds_inputs.sha: eco1-core $(ECO1_CHIP_FINAL)/tofh_chip.def FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO1_CHIP_FINAL)/tofh_chip.def $(ECO1_CORE_BUILD)/views/tofh_core.lef \
 	    $(ECO1_CORE_BUILD)/final/tofh_core.gds $(CHIP_FLOW)/sealring_fill.py > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO1_CHIP_FINAL)/tofh_chip.gds: $(ECO1_CHIP_FINAL)/gds_inputs.sha
-	$(PYTHON_EXE) $(CHIP_FLOW)/sealring_fill.py --def $(CHIP_FINAL)/tofh_chip.def \
+	$(PYTHON_EXE) $(CHIP_FLOW)/sealring_fill.py --def $(ECO1_CHIP_FINAL)/tofh_chip.def \
 	    --core-lef $(ECO1_CORE_BUILD)/views/tofh_core.lef --core-gds $(ECO1_CORE_BUILD)/final/tofh_core.gds \
 	    --output $@ 2>&1 | tee $(ECO1_CHIP_FINAL)/gds.log
 

@@ -440,14 +440,11 @@
                  #(core_period_ns * real'(step % 5) + 0.7);
              end
              pulse_reset(kind != 1, kind != 0, phase, access, window_ns, 1'b1);
-@@ -1948,4 +1993,342 @@
+@@ -1948,4 +1993,319 @@
          check_flags_and_irq("readout end");
      endtask
  
 +    // Saturation run
-+    // FLAGS.saturated and bit 4 of IRQ_ENABLE (release 1.1): loads and
-+    // readouts at the ceiling, single and merged increments that reach it or
-+    // pass it, irq, a clear on the edge of a clamp, and both resets.
 +    task automatic run_saturation();
 +        logic [31:0] value;
 +        logic [12:0] single;
@@ -472,8 +469,7 @@
 +        standard_setup();
 +        reg_write(IRQ_ENABLE, SATURATED_FLAG);
 +
-+        // Loads of 0xFFFF_FFFF, then read and cleared by a readout: neither
-+        // sets the flag
++        // Loads and readout at the ceiling
 +        foreach (ceiling_index[position]) begin
 +            reg_write(COUNTER_INDEX, {19'd0, ceiling_index[position]});
 +            reg_write(COUNTER_LOAD, 32'hFFFF_FFFF);
@@ -483,8 +479,7 @@
 +        check_flags_and_irq("readout of counters at 0xFFFF_FFFF");
 +        clear_flags();
 +
-+        // Single hits up to the ceiling and past it, first with bit 4 of
-+        // IRQ_ENABLE clear and the other enables set
++        // Single hits past the ceiling
 +        reg_write(IRQ_ENABLE, ALL_FLAGS & ~SATURATED_FLAG);
 +        reg_write(COUNTER_INDEX, {19'd0, single});
 +        reg_write(COUNTER_LOAD, 32'hFFFF_FFFD);
@@ -495,7 +490,6 @@
 +            drain(40);
 +            check_flags_and_irq($sformatf("counter loaded with 0xFFFF_FFFD, after hit %0d", hit));
 +        end
-+        // The clamped write is the one that PROBE times
 +        probe_word(hit_for_counter(single), 1'b0, "hit that passes 0xFFFF_FFFF");
 +        check_flags_and_irq("hit that passes 0xFFFF_FFFF, bit 4 of IRQ_ENABLE clear");
 +        if (sb.flags[FLAG_SATURATED] !== 1'b1) fail("bench: the model did not clamp the third hit");
@@ -509,7 +503,7 @@
 +        check_flags_and_irq("FLAGS written with 1 in the other bits");
 +        reg_write(FLAGS, SATURATED_FLAG);
 +        check_flags_and_irq("FLAGS.saturated cleared");
-+        // A counter held at the ceiling clamps again on every hit
++        // Clamped counter hit again
 +        send(hit_for_counter(single));
 +        drain(40);
 +        check_flags_and_irq("hit to a clamped counter");
@@ -517,14 +511,10 @@
 +        set_acquire(1'b0);
 +        wait_idle();
 +
-+        // Merged increments during a readout. The readout takes each bank's
-+        // slot once every 16 cycles and 16 hits to other counters of the bank
-+        // go first, so the target's entry waits in the queue and the hits
-+        // behind it merge into it, as in the merge bursts of the bank run.
-+        // 0xFFFF_FFF0 plus 15 reaches the ceiling without passing it, and
-+        // 0xFFFF_FFFE plus 12 passes it. The clamped counter of the single
-+        // hits is read and cleared early in the frame, before the flag is
-+        // checked.
++        // Merged increments during a readout
++        // The target's entry waits behind 16 others of its bank while the
++        // readout takes the bank's slots, so the hits behind it merge. Counter
++        // 40, clamped above, is read and cleared before the first check.
 +        reg_write(IRQ_ENABLE, SATURATED_FLAG);
 +        reg_write(COUNTER_INDEX, {19'd0, exact_target});
 +        reg_write(COUNTER_LOAD, 32'hFFFF_FFF0);
@@ -546,26 +536,18 @@
 +        check_flags_and_irq("frame read with FLAGS.saturated set");
 +        clear_flags();
 +
-+        // A set and a clear on one edge
-+        // The link runs at the clk_core period here, so a hit queued one slot
-+        // later is popped and written one clk_core cycle later. Two shots
-+        // calibrate: a clamping hit alone gives the irq rise, and a FLAGS
-+        // clear alone gives the irq fall, one cycle after the clearing edge.
-+        // The sweep then moves a clamping hit in steps of one cycle across a
-+        // FLAGS clear started at the same time in every shot, with bit 4 of
-+        // IRQ_ENABLE set and the flag 0 before each shot.
-+        //
-+        // How the sweep tells "set wins" from "clear wins": a clamp before the
-+        // clearing edge gives an irq pulse and the flag reads 0 after the
-+        // shot; a clamp after it leaves irq high and the flag 1. The irq rise
-+        // must move by one cycle per shot, so the clamp does too. Where the
-+        // outcomes change from the first kind to the second, the clamp moved
-+        // by one edge from before the clearing edge to a shot that kept the
-+        // flag, so that shot's clamp is on the clearing edge itself: it keeps
-+        // the flag and irq does not fall only if the set wins. Had the clear
-+        // won, that shot would read the flag 0 with no irq pulse at all, as if
-+        // the hit had never clamped, which fails as a lost set.
-+        // The shots write FLAGS outside reg_write, so the model's flag is set
++        // Set and clear on one edge
++        // The link runs at the clk_core period here, so one more idle slot
++        // before a clamping hit moves its counter write by one clk_core edge.
++        // Each shot starts the same FLAGS clear at cycle 0 and puts the hit one
++        // slot later than the shot before. A clamp before the clearing edge
++        // gives an irq pulse and the flag reads 0, and a clamp after it leaves
++        // irq high and the flag 1. Since the irq rise is checked to move by one
++        // cycle per shot, the first shot that keeps the flag after one that
++        // read 0 has its clamp on the clearing edge. It keeps the flag, with
++        // no irq fall, only if the set wins. Had the clear won, that shot would
++        // read 0 with no irq pulse at all, which fails as a lost set.
++        // The shots write FLAGS outside reg_write, so the model takes the flag
 +        // from each shot's checked outcome.
 +        reg_write(COUNTER_INDEX, {19'd0, swept});
 +        reg_write(COUNTER_LOAD, 32'hFFFF_FFFF);
@@ -578,15 +560,15 @@
 +        saturation_shot(1'b0, 0, swept, value);
 +        clamp_rise = irq_rise_at;
 +        if (irq_rises != 1 || irq_falls != 0 || !value[FLAG_SATURATED]) begin
-+            fail($sformatf("clamping hit alone: irq rose %0d and fell %0d times, FLAGS reads 0x%h; expected one rise and the flag set", irq_rises, irq_falls, value));
++            fail($sformatf("clamping hit alone: irq rose %0d and fell %0d times and FLAGS reads 0x%h, expected one rise and the flag set", irq_rises, irq_falls, value));
 +        end
 +        saturation_shot(1'b1, -1, swept, value);
 +        clear_fall = irq_fall_at;
 +        if (irq_falls != 1 || irq_rises != 0 || value[FLAG_SATURATED]) begin
-+            fail($sformatf("FLAGS clear alone: irq rose %0d and fell %0d times, FLAGS reads 0x%h; expected one fall and the flag clear", irq_rises, irq_falls, value));
++            fail($sformatf("FLAGS clear alone: irq rose %0d and fell %0d times and FLAGS reads 0x%h, expected one fall and the flag clear", irq_rises, irq_falls, value));
 +        end
 +        sb.flags[FLAG_SATURATED] = 1'b0;
-+        note($sformatf("set and clear sweep: irq rises %0d cycles after cycle 0 for a hit queued then, and falls %0d cycles after it for a FLAGS clear started then",
++        note($sformatf("set and clear sweep: irq rises in cycle %0d for a hit queued in cycle 0, and falls in cycle %0d for a FLAGS clear started then",
 +                       clamp_rise, clear_fall));
 +
 +        first_offset = int'(clear_fall - clamp_rise) - 3;
@@ -634,9 +616,9 @@
 +                           first_offset, first_offset + 6, meet));
 +        end
 +        else begin
-+            // The clamp of shot meet is on the clearing edge, one cycle before clear_fall
++            // Clearing edge one cycle before clear_fall
 +            latency = int'(clamp_rise + longint'(meet) - (clear_fall - 1));
-+            note($sformatf("set and clear sweep: the clamp of the hit after %0d slots met the clear and the flag stayed set; irq rose %0d cycles after that edge",
++            note($sformatf("set and clear sweep: the clamp of the hit after %0d slots met the clear and the flag stayed set, irq rose %0d cycles after that edge",
 +                           meet, latency));
 +            if (latency < 1 || latency > 2) begin
 +                fail($sformatf("irq rose %0d cycles after the edge that wrote a clamped counter, expected 1 or 2", latency));
@@ -644,11 +626,10 @@
 +        end
 +        check_flags_and_irq("after the set and clear sweep");
 +
-+        // link_rst_n between the pop of a clamping hit and its counter write.
-+        // With the link at the clk_core period as in the sweep, the hit is
-+        // written about clamp_rise - 1 cycles after it is queued and popped 14
-+        // cycles before that, so link_rst_n falls about seven cycles after the
-+        // pop. The increment must still be made and set the flag.
++        // link_rst_n between pop and counter write
++        // The hit is written about clamp_rise - 1 cycles after it is queued
++        // and popped 14 cycles before that, so link_rst_n falls about seven
++        // cycles after the pop.
 +        if (clamp_rise < 16) begin
 +            fail("bench: no irq rise from a clamping hit to time link_rst_n against, the hit is sent anyway");
 +            clamp_rise = 16;
@@ -687,9 +668,7 @@
 +        check_counters("clamping hit popped before link_rst_n");
 +        set_link_ratio(0.995);
 +
-+        // link_rst_n while the flag is set and clamping hits flow: the flag,
-+        // its enable and irq stay, and a read in the first cycle after the
-+        // reset sees them
++        // link_rst_n with the flag set and clamping hits
 +        send(trigger_word(15'd1100));
 +        focus_sx = int'(swept[8:5]);
 +        focus_sy = int'(swept[12:9]);
@@ -717,9 +696,9 @@
 +        check_flags_and_irq("clamping hits after link_rst_n");
 +        check_counters("link_rst_n with clamping hits");
 +
-+        // rst_n while the flag is set and clamping hits flow: the flag, its
-+        // enable and irq are cleared, and a COUNTER_LOAD of 0xFFFF_FFFF in the
-+        // first cycle after it is refused while the counters are cleared
++        // rst_n with the flag set and clamping hits
++        // The load in the first cycle after rst_n is refused, as the counter
++        // clear is still running.
 +        start_traffic(PATTERN_ONE_COUNTER);
 +        repeat (300) @(posedge clk_core);
 +        if (irq !== 1'b1) fail($sformatf("irq is %b with clamping hits before rst_n", irq));
@@ -761,10 +740,8 @@
 +        repeat (hits) send(hit_for_counter(target));
 +    endfunction
 +
-+    // One shot of the set and clear sweep. Cycle 0 of the irq watch is a
-+    // clk_core edge. With clear set, a FLAGS write of 1 to saturated starts
-+    // on SPI just after it, and with offset 0 or more, a hit to the counter
-+    // goes out on the link after offset idle slots. FLAGS is read afterwards.
++    // Shot of the set and clear sweep
++    // A negative offset sends no hit.
 +    task automatic saturation_shot(input bit clear, input int offset, input logic [12:0] index, output logic [31:0] flags_read);
 +        while (link.pending() > 0) @(posedge clk_link);
 +        repeat (40) @(posedge clk_core);

@@ -215,3 +215,27 @@ figure.
      - 78 pads
      - -
      - ``release_1_0.rst``
+   * - T8 (ECO 1)
+     - patched RTL as reference; release 1.0's finished core (T7) as
+       start, with the change list ``eco/eco1_changes.tcl``
+     - ECO stage, fill, GDS, views; whole sign-off PASS of
+       ``tofh_core_eco1``
+     - +0.151 (sign-off)
+     - 0
+     - +0.100 (sign-off)
+     - 0
+     - 0
+     - 31,972 logic cells (229 added)
+     - 672,328 (52.10%)
+     - ``t8_eco1.rst``
+   * - C7 (chip, ECO 1)
+     - release 1.0's chip database (C6) around the T8 core
+     - seal ring and fill drawn again; sign-off without DRC and LVS
+     - +0.073 (sign-off through the core's views), +0.217 (flat)
+     - 0
+     - +0.223 (sign-off), +0.101 (flat)
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 78 pads
+     - -
+     - ``t8_eco1.rst``

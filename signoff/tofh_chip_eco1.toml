@@ -16,17 +16,14 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
-# The chip's netlist and database are release 1.0's own. Its GDS is drawn
-# again, because the fill over the core keeps clear of the core's new
-# wires.
+# The chip's netlist is release 1.0's, and its DEF a copy of release
+# 1.0's. Its GDS is drawn again, because the fill over the core keeps
+# clear of the core's new wires.
 [files]
 synth = "build/tofh_chip/synth/tofh_chip.v"
-def = "build/tofh_chip/final/tofh_chip.def"
+def = "build/tofh_chip_eco1/final/tofh_chip.def"
 gds = "build/tofh_chip_eco1/final/tofh_chip.gds"
 
-# The start is the database that this configuration judges, so the check
-# holds by construction and records that the chip's own layout is release
-# 1.0's.
 [frozen]
 start = "build/tofh_chip/final/tofh_chip.def"
 keep = ["ports", "netlist", "placement", "base_layers", "pins", "pin_order", "outline"]

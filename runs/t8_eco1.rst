@@ -1,0 +1,176 @@
+T8 and C7: ECO 1, the saturation flag on release 1.0
+=====================================================
+
+Run T8 is ECO 1 on release 1.0's finished core (run T7, commit
+``8897598``), and run C7 the chip around it. The change adds
+``FLAGS.saturated`` and bit 4 of ``IRQ_ENABLE`` as the interface
+specification describes them. It was built in the working build folder
+by ``make eco1``, which first rebuilt release 1.0 from its own scripts,
+and judged by ``signoff run signoff/tofh_core_eco1.toml --record`` and
+``signoff run signoff/tofh_chip_eco1.toml --record``.
+
+Release 1.0 rebuilt
+-------------------
+
+The ECO stage's script gained the new change kinds, so make ran release
+1.0's ECO stage again. Its database came out with the same SHA-256 as
+before, and the finishing stage did not run. The final DEF of the core
+and the chip's DEF equal those of runs T7 and C6 byte for byte.
+
+The change list as made
+-----------------------
+
+``eco/eco1_changes.tcl`` holds 1,256 changes. They add, per bank, 23
+gates and the register ``result_saturated``, and in the register file
+21 gates and the registers ``flags[4]`` and ``irq_enable[4]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - cells
+     - nets it reads
+   * - each bank, beside ``result_value[31]``
+     - 5 ``and2``, 4 ``or2`` and 4 ``a21o`` for the carry out of bit 4;
+       7 ``and4``, one ``and4`` and two ``and3`` for the upper 27 bits
+       and the result; one ``sdfrbpq_1``
+     - the D inputs of ``clear_data[31:0]`` (``base_value``), the Q of
+       ``add_count[4:0]``, the D input of ``result_increment``
+   * - register file, beside ``flags[3]``
+     - 9 gates of request decode, 3 of the OR of the eight banks, 2 of
+       the flag's next value, one ``sdfrbpq_1``
+     - the synchronized request toggle, the acknowledge toggle,
+       ``spi_armed``, ``request_write``, ``request_address``,
+       ``request_data[4]``
+   * - beside ``irq_enable[3]``
+     - one ``and2``, one ``mux2``, one ``sdfrbpq_1``
+     - the decode above
+   * - beside ``irq``
+     - one ``and2`` and one ``or2`` on release 1.0's ``irq_next``
+       (``_31267_/Y``), whose load ``_31268_/B`` moves to the ``or2``
+     - ``flags[4]``, ``irq_enable[4]``
+   * - beside ``read_data[4]``
+     - one ``a22oi``, one ``nor2b``, and one ``or2`` in front of the
+       register's D input
+     - the decode above, ``flags[4]``, ``irq_enable[4]``
+
+The stage placed each new register on a leaf of the free ``clk_core``
+tree within 100 um, with room under the fanout limit of 8, and took its
+reset and scan enable from the nearest net of the same tree with room.
+No new leaf buffer was needed. Each register joined its chain right after
+a register of its own leaf::
+
+    ECO: g_bank\[0\].u_bank.u_update.result_saturated$_DFF_PN0_ on clknet_leaf_109_clk_core,
+         reset net9370, scan enable scan_enable_tree_0_760_net, chain 0 after
+         g_bank\[0\].u_bank.u_update.result_value\[31\]$_DFF_PN0_
+    ECO: u_regfile.flags\[4\]$_DFF_PN0_ on clknet_leaf_200_clk_core, reset net8283,
+         scan enable net900, chain 3 after u_regfile.flags\[3\]$_DFF_PN0_
+    ECO: 0 cells removed with the loads they lost
+    ECO: the repair of the new cells' nets added 13 cells
+    ECO: router's check after the changes: 0 markers
+
+The repair of the new nets buffered the eight flag nets, 0.9 to 2.3 mm
+long, with 13 buffers, and the hold repair on extracted wires added one
+hold buffer. The router's first pass over the touched nets left 629
+violations where new cells sat under old wires, and its second pass
+none. The stage took 13 s.
+
+.. image:: tofh_core_eco1.png
+   :width: 400
+   :alt: new cells of ECO 1 in red over the placement of the core
+
+.. image:: tofh_core_eco1_regfile.png
+   :width: 300
+   :alt: the register file's new cells, 200 um square
+
+The first picture is the whole core with the new cells in red, drawn at
+least 14 um wide: the eight clusters in the bank channels, the register
+file's cluster in the west column, and the buffers along the flag nets.
+The second is the register file at true size, 200 um square. Both come
+from ``make eco1-picture`` on run T8.
+
+Sign-off of the change
+----------------------
+
+The frozen check compares the finished DEF with release 1.0's::
+
+    PASS  frozen       5 of 5 items passed, 187 s
+    cells_added 229, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 742
+
+The goals set from the plan before the run were 215 to 255 cells added,
+none removed or moved, and fewer than 800 nets routed again.
+
+eqcheck proved the finished netlist equal to the patched RTL with
+``scan_en`` at 0 in 5 s (``make eco1-equivalence``), and refused
+release 1.0's netlist against the same reference
+(``make eco1-equivalence-bad``)::
+
+    Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
+    Verdict: NOT-EQUIVALENT (exit 1)
+    equivalence-final-bad: the netlist without the change was refused
+
+The new bench run ``test=saturation`` passes on the patched RTL and both
+netlists. On release 1.0's RTL and on its synthesized and final netlists
+it fails at its first check of the flag::
+
+    FAIL  bench  fail run/test=saturation: BENCH FAIL 281888.0 ns: hit that passes
+          0xFFFF_FFFF, bit 4 of IRQ_ENABLE clear: register 0x03 reads 0x00000000,
+          expected 0x00000010
+    FAIL  gatesim  fail synth/test=saturation: fails from seed1, seed2, seed3, ones ...
+                   fail final/test=saturation: fails from seed1, seed2, seed3, ones ...
+
+The mutants are drawn over the patched RTL. The draw and its survivors
+(core 6, 12, 15, 24, 97 and 111) are those of release 1.0, argued in the
+T4 record. None of the 50 mutants fell in the new lines.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T7 and C6 (release 1.0)
+     - T8 and C7 (ECO 1)
+   * - core setup slack, func slow / typ / fast (ns)
+     - 0.928 / 0.433 / 0.151
+     - 0.928 / 0.433 / 0.151
+   * - core setup slack, shift slow / typ / fast (ns)
+     - 3.352 / 5.855 / 7.244
+     - 3.347 / 5.852 / 7.242
+   * - core hold slack, func slow / typ / fast (ns)
+     - 0.235 / 0.165 / 0.100
+     - 0.236 / 0.165 / 0.100
+   * - core hold slack, shift slow / typ / fast (ns)
+     - 0.235 / 0.165 / 0.100
+     - 0.236 / 0.165 / 0.100
+   * - flat timing, both levels, worst setup / hold (ns)
+     - +0.217 / +0.101
+     - +0.217 / +0.101
+   * - clk_core insertion, pad to every sink, slow / fast (ns)
+     - 2.551 / 1.118
+     - 2.553 / 1.118
+   * - clk_core skew with SRAM latency, slow / fast (ns)
+     - 0.272 / 0.126
+     - 0.271 / 0.126
+   * - utilization
+     - 52.04%
+     - 52.10%
+   * - hold buffers
+     - 0.950% (541 cells)
+     - 0.947% (542 cells)
+   * - scan chain lengths
+     - 810 to 811
+     - 811 to 815
+   * - core power on the workload
+     - 24.77 mW
+     - 24.84 mW
+   * - core static drop, VDD / VSS
+     - 0.039% / 0.059%
+     - 0.039% / 0.059%
+   * - core electromigration, worst of the LEF limit
+     - 10.9% (Metal1)
+     - 11.1% (Metal1)
+   * - core routed wire length
+     - 2,196.8 mm
+     - 2,260.4 mm
