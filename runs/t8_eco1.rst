@@ -174,3 +174,53 @@ Before and after
    * - core routed wire length
      - 2,196.8 mm
      - 2,260.4 mm
+   * - chip static drop, VDD / VSS
+     - 0.199% / 0.175%
+     - 0.200% / 0.175%
+   * - chip electromigration, worst of the LEF limit
+     - 13.5% (a single-cut TopVia2 of a pad join)
+     - 13.6% (the same via)
+   * - chip power on the workload
+     - 42.86 mW
+     - 42.93 mW
+
+The core's routed wire grew by 2.9%, more than the new nets need. The
+742 nets that the router took up again include the 256 ``base_value``
+nets and the clock leaves, reset and scan enable nets that gained a
+load, and an incremental route of a net from scratch is longer than the
+route it replaced. No limit depends on it, and timing did not move.
+
+The chip (run C7)
+-----------------
+
+The chip's database is release 1.0's, and ``make eco1`` drew its seal
+ring and fill again around the new core GDS (20 minutes, as in release
+1.0), because the fill over the core keeps clear of the core's own
+wires. C7 ran every check of ``signoff/tofh_chip_eco1.toml`` but DRC and
+LVS, to record its figures, and all passed but frozen::
+
+    ERROR frozen       0 of 1 items passed
+            error run: frozen.start is the final layout itself
+
+The command refuses a start equal to the final layout. It refused the
+same DEF at another path too, and it can't read the router's ``.odb``.
+ECO 1 leaves the chip's own layout exactly as it was, so no start that
+the command takes can differ. The item stands in ``signoff/pending`` with
+a reason that starts with ``tool:``, and ``make eco1-chip-frozen``
+compares the two DEF files in its place (equal), with
+``make eco1-chip-frozen-bad`` failing on a copy with one pad moved.
+
+What was not checked here
+-------------------------
+
+* DRC and LVS of the chip with the new core ran only in the release
+  call, not in C7.
+* The bench cannot see the size of an increment, so that the burst that
+  passes the ceiling was merged in a queue rests on the bench's set-up
+  (16 hits to other counters of the bank ahead of it during a readout),
+  not on an observation.
+* The bench's check that ``irq`` follows a clamp within two cycles is
+  measured against the cycle of a clear's ``irq`` fall, because the
+  clamp's write edge is not visible at the pins.
+* Both resets at once, and a reset at more than one phase against a
+  clamp, were not tried in the new run.
