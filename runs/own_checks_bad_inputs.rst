@@ -74,3 +74,17 @@ others are make targets, and CI runs the first three of them.
        that does not exist
      - ``FLOW STOP: ECO: no instance u_readout.no_such_buffer``; exits 1
        before a database is written (``make eco-bad``)
+   * - ECO stage's added cells (``flow/tofh_core/eco.tcl``)
+     - ``tests/cases/eco_unknown_net.tcl``, an added gate whose input is
+       to go on a net that nothing makes
+     - ``FLOW STOP: ECO: no net eco_missing_net``; exits 1 before a
+       database is written (``make eco-add-bad``, run T8)
+   * - equivalence of the finished netlist with the patched RTL
+       (``equivalence-final`` in ``tools/``)
+     - release 1.0's finished netlist, which lacks the change
+     - ``Verdict: NOT-EQUIVALENT (exit 1)``, differing at ``spi_miso``
+       (``make eco1-equivalence-bad``, run T8)
+   * - chip DEF comparison for ECO 1 (``make eco1-chip-frozen``)
+     - a copy of the chip's DEF with ``u_pad_irq`` moved
+     - ``eco1-chip-frozen-bad: the moved pad was found``
+       (``make eco1-chip-frozen-bad``, run C7)
