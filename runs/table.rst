@@ -239,3 +239,16 @@ figure.
      - 78 pads
      - -
      - ``t8_eco1.rst``
+   * - T9, C8, T10, C9 (release 1.1 call)
+     - commit ``fe32861``; ``make signoff SIGNOFF_FLAGS=--release`` from
+       an empty build folder
+     - release 1.0 and ECO 1 to GDS; PASS on three configurations, FAIL
+       on ``tofh_chip_eco1`` for the frozen item only
+     - core +0.151, chip +0.073 (sign-off)
+     - 0
+     - core +0.100, chip +0.223 (sign-off)
+     - 0
+     - 0
+     - 31,972 logic cells
+     - 672,328 (52.10%)
+     - ``release_1_1.rst``

@@ -1,0 +1,53 @@
+Release 1.1: the call on a fresh clone
+======================================
+
+Release 1.1 is ECO 1 (the saturation flag, run T8 and C7) on release
+1.0. Its call was one ``make signoff SIGNOFF_FLAGS=--release`` on a
+fresh clone of commit ``fe32861`` beside the lock's folder, with an
+empty build folder, which builds release 1.0 and then ECO 1 and runs the
+sign-off command on all four configurations with the own checks after
+each release. The runs of this call are T9 (``tofh_core``), C8
+(``tofh_chip``), T10 (``tofh_core_eco1``) and C9 (``tofh_chip_eco1``).
+
+The call took 160 minutes (17:34 to 20:14 UTC), the two chip GDS files
+drawn side by side, and ended with exit status 2 from make because one
+verdict was FAIL::
+
+    SIGNOFF PASS tofh_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tofh_chip: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS tofh_core_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    ERROR frozen       0 of 1 items passed, 1 s
+            error run: frozen.start is the final layout itself [open: tool: ...]
+    SIGNOFF FAIL tofh_chip_eco1 (not signed off): 31 passed; failed: frozen;
+                 not applicable: rebuilt, faults
+
+Every other check of the four configurations passed, DRC and LVS of the
+chip around the new core among them (``PASS  drc  3 of 3 items passed,
+2973 s``, ``PASS  lvs  24 of 24``). The one failure is the pending
+``tool:`` row of ``signoff/pending``: the command refuses a frozen start
+that equals the final layout, and ECO 1 leaves the chip's own layout as
+it was. Under ``--release`` nothing may stay open, so the row turns the
+verdict into FAIL. Its stand-in passed in the same call::
+
+    eco1-chip-frozen: the chip's DEF equals release 1.0's
+
+Every own check of both releases passed: scan shift through every chain
+(811 to 815 registers in release 1.1), both clock reports, flat timing,
+the four-state reset simulation, electromigration of core and chip,
+utilization, and the equivalence of the finished netlist with the
+patched RTL (``Verdict: EQUIVALENT (exit 0)``).
+
+The figures of T10 and C9 equal those of T8 and C7 in the record of the
+ECO: setup +0.151 ns and hold +0.100 ns in the core, +0.073 ns and
++0.223 ns at the chip, 229 cells added, none removed or moved, 742 nets
+routed again, core power 24.84 mW, chip power 42.93 mW, chip drop
+0.200%. The release 1.0 part (T9, C8) passed as in the release 1.0
+call.
+
+``make handoff CLOCK_REPORT_RUN="C9 (release 1.1)"`` then took three
+seconds on the same build folder and gathered 23 files of release 1.1
+with a manifest whose first line is ``# release 1.1``.
+
+So release 1.1 is not signed off by the command's verdict: three
+configurations give SIGNOFF PASS, and ``tofh_chip_eco1`` fails only on
+the frozen item that the command cannot judge for an unchanged layout.
