@@ -297,7 +297,7 @@ below are its findings, with what was done about each.
      - A proof against the resynthesized netlist alone does not prove
        the layout equal to the RTL.
      - low
-     - The eqcheck reference is the patched RTL itself, written by
+     - The equivalence reference is the patched RTL itself, written by
        synthesis' reference writer, and the sign-off's rtl check compares
        the finished netlist with the patched sources too.
      - ``make eco1-equivalence``; sign-off rtl and equiv checks

@@ -100,7 +100,7 @@ The frozen check compares the finished DEF with release 1.0's::
 The goals set from the plan before the run were 215 to 255 cells added,
 none removed or moved, and fewer than 800 nets routed again.
 
-eqcheck proved the finished netlist equal to the patched RTL with
+The equivalence checker proved the finished netlist equal to the patched RTL with
 ``scan_en`` at 0 in 5 s (``make eco1-equivalence``), and refused
 release 1.0's netlist against the same reference
 (``make eco1-equivalence-bad``)::
