@@ -35,7 +35,7 @@ Every own check of both releases passed: scan shift through every chain
 (811 to 815 registers in release 1.1), both clock reports, flat timing,
 the four-state reset simulation, electromigration of core and chip,
 utilization, and the equivalence of the finished netlist with the
-patched RTL (``Verdict: EQUIVALENT (exit 0)``).
+patched RTL (proved equal).
 
 The figures of T10 and C9 equal those of T8 and C7 in the record of the
 ECO: setup +0.151 ns and hold +0.100 ns in the core, +0.073 ns and

@@ -103,11 +103,8 @@ none removed or moved, and fewer than 800 nets routed again.
 The equivalence checker proved the finished netlist equal to the patched RTL with
 ``scan_en`` at 0 in 5 s (``make eco1-equivalence``), and refused
 release 1.0's netlist against the same reference
-(``make eco1-equivalence-bad``)::
-
-    Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
-    Verdict: NOT-EQUIVALENT (exit 1)
-    equivalence-final-bad: the netlist without the change was refused
+(``make eco1-equivalence-bad``), which differed at ``spi_miso``. The
+checker's own lines are in ``tools/README.rst``.
 
 The new bench run ``test=saturation`` passes on the patched RTL and both
 netlists. On release 1.0's RTL and on its synthesized and final netlists
