@@ -82,7 +82,7 @@ others are make targets, and CI runs the first three of them.
    * - equivalence of the finished netlist with the patched RTL
        (``equivalence-final`` in ``tools/``)
      - release 1.0's finished netlist, which lacks the change
-     - ``Verdict: NOT-EQUIVALENT (exit 1)``, differing at ``spi_miso``
+     - the checker answers not equivalent, differing at ``spi_miso``
        (``make eco1-equivalence-bad``, run T8)
    * - chip DEF comparison for ECO 1 (``make eco1-chip-frozen``)
      - a copy of the chip's DEF with ``u_pad_irq`` moved
