@@ -503,6 +503,19 @@ chip's layout does not change. The chip of release 1.1 is release 1.0's
 chip database with the new core views, and its GDS is release 1.0's
 chip GDS with the core cell replaced by the new core's GDS.
 
+The sign-off command's frozen check takes release 1.0's chip netlist, as
+the finishing stage writes it, as the start, and keeps the ports, the
+netlist and the clock tree. It refuses a DEF start that equals the final
+DEF, and the chip's DEF is release 1.0's exactly, so the layout kinds
+(placement, base layers, pins, pin order and outline) are checked by
+``make eco1-chip-frozen``, which compares the two DEF files byte for
+byte and so also holds every wire and supply shape. The netlist writes
+the 16 supply bond pads as tied to constants, which puts the core and
+I/O supply pads of one polarity on one net, while the DEF keeps them on
+their own supply nets. Those 16 pads are therefore excepted from the
+command's netlist comparison, with that reason, and the DEF comparison
+covers them.
+
 Budgets
 -------
 

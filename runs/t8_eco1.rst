@@ -207,6 +207,25 @@ a reason that starts with ``tool:``, and ``make eco1-chip-frozen``
 compares the two DEF files in its place (equal), with
 ``make eco1-chip-frozen-bad`` failing on a copy with one pad moved.
 
+Later the start became release 1.0's chip netlist, as the finishing
+stage writes it from the routed database, kept for ports, netlist and
+clock tree, which the command judges from a netlist. Its first run
+failed on 16 changes, all supply bond pads::
+
+    fail netlist: 16 changes: IO_BOND_u_pad_iovdd_east (was bondpad_70x70
+      pad=IO_BOND_u_pad_iovdd_east.pad+...+IO_BOND_u_pad_vdd_west.pad,
+      is bondpad_70x70 pad=IO_BOND_u_pad_iovdd_east.pad+...+IO_BOND_u_pad_iovdd_west.pad) ...
+
+The netlist ties each supply bond pad's pin to ``1'b1`` or ``1'b0``, so
+the VDD and IOVDD pads read as one net and the VSS and IOVSS pads as
+another, while the DEF keeps the four supplies apart. A netlist written
+with its supply pins did worse (305 changes), because it adds the pad
+cells' supply pins, which the command does not take from the DEF. The
+16 pads are excepted by name with that reason, and the frozen check then
+passed with 0 changes in the netlist and the clock tree and every
+excepted name matched. The pending row was removed. The layout kinds
+stay with ``make eco1-chip-frozen``.
+
 What was not checked here
 -------------------------
 

@@ -24,10 +24,16 @@ synth = "build/tofh_chip/synth/tofh_chip.v"
 def = "build/tofh_chip_eco1/final/tofh_chip.def"
 gds = "build/tofh_chip_eco1/final/tofh_chip.gds"
 
+# The command judges the chip's netlist against release 1.0's, as the flow
+# writes it from the finished layout. It refuses a DEF start that equals
+# the final DEF, so the layout kinds (placement, base layers, pins, pin
+# order, outline) are left to make eco1-chip-frozen, which compares the two
+# DEF files byte for byte.
 [frozen]
-start = "build/tofh_chip/final/tofh_chip.def"
-keep = ["ports", "netlist", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "the chip's own layout does not change in ECO 1; only the core block inside it does"
+start = "build/tofh_chip/final/tofh_chip.v"
+keep = ["ports", "netlist", "clock_tree"]
+except = ["IO_BOND_u_pad_vdd_*", "IO_BOND_u_pad_vss_*", "IO_BOND_u_pad_iovdd_*", "IO_BOND_u_pad_iovss_*"]
+reason = "the chip's own netlist does not change in ECO 1; only the core block inside it does. The netlist ties the 16 supply bond pads to constants, which joins the core and I/O supplies' bond pads where the DEF keeps them on their own supply nets, so those pads are compared in the DEF by make eco1-chip-frozen instead"
 
 # Corners
 # The kit's three, with the pads' Liberty of the same conditions, time the
