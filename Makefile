@@ -696,9 +696,13 @@ else
 	@echo "handoff: no release $(HANDOFF_RELEASE); the releases are 1.0 and 1.1"; exit 1
 endif
 
+# HANDOFF_NOTE, such as the sign-off call and runs that judged the build,
+# goes into the manifest's head.
+HANDOFF_NOTE ?=
+
 handoff-copy:
 	python3 scripts/handoff.py --release $(HANDOFF_RELEASE) --output $(HANDOFF_DIR) $(HANDOFF_FILES) \
-	    $(HANDOFF_GENERATED)
+	    $(HANDOFF_GENERATED) $(if $(HANDOFF_NOTE),--note '$(HANDOFF_NOTE)')
 
 # The same from the build folders as they stand, without building. The
 # manifest says so, because its commit need not be the one they were
@@ -745,8 +749,9 @@ ECO1 := CORE_BUILD=$(ECO1_CORE_BUILD) CORE_RTL="$(ECO1_RTL)" CORE_ECO_START=$(CO
 .PHONY: eco1-chip-frozen eco1-chip-frozen-bad
 
 # The chip's own layout in release 1.1 is release 1.0's. The sign-off
-# command refuses a frozen start that equals the final layout, so this
-# comparison of the two DEF files stands in for its frozen check.
+# command's frozen check judges the chip's netlist, and refuses a DEF start
+# that equals the final layout, so this comparison of the two DEF files
+# holds the layout: placement, wires, supplies, pins and outline.
 eco1-chip-frozen: $(ECO1_CHIP_FINAL)/tofh_chip.def
 	cmp $(CHIP_FINAL)/tofh_chip.def $(ECO1_CHIP_FINAL)/tofh_chip.def
 	@echo "eco1-chip-frozen: the chip's DEF equals release 1.0's"
