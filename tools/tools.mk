@@ -26,7 +26,7 @@ CORE_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # Synthesis
 synth: $(CORE_SYNTH)/tofh_core.v
 
-$(CORE_SYNTH)/tofh_core.v: tools/synth.tcl $(CORE_RTL) $(CORE_SDC) constraints/tofh_core.common.sdc
+$(CORE_SYNTH)/tofh_core.v: tools/synth.tcl $(CORE_RTL) $(CORE_CONSTRAINTS)
 	rm -rf $(CORE_SYNTH)
 	mkdir -p $(CORE_SYNTH)
 	$(GATESYN) tools/synth.tcl $(CORE_SYNTH) $(CORE_SDC) \
