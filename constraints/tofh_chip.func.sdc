@@ -5,8 +5,14 @@
 # side is constrained here.
 
 # Clocks
-create_clock -name clk_core -period 10 [get_ports clk_core]
-create_clock -name clk_link -period 10 [get_ports clk_link]
+# clk_core runs at 100 MHz unless a speed grade's file sets its period
+# first. The link keeps the detector's 100 MHz.
+if {![info exists functional_period]} {
+    set functional_period 10
+}
+set link_period 10
+create_clock -name clk_core -period $functional_period [get_ports clk_core]
+create_clock -name clk_link -period $link_period [get_ports clk_link]
 create_clock -name spi_sck -period 40 [get_ports spi_sck]
 
 # The readout clock is clk_core inverted by the core's rdo_clk gate and
@@ -55,7 +61,7 @@ set_input_delay -clock spi_sck -clock_fall -add_delay -min -20 [get_ports spi_cs
 # The rising-edge copy of the same budget stays out of the crossing.
 set_false_path -rise_from [get_clocks spi_sck] -through [get_ports spi_cs_n] -to [get_clocks clk_core]
 # One core cycle at most into the synchronizer
-set_max_delay 10 -ignore_clock_latency -fall_from [get_clocks spi_sck] -through [get_ports spi_cs_n] -to [get_clocks clk_core]
+set_max_delay $functional_period -ignore_clock_latency -fall_from [get_clocks spi_sck] -through [get_ports spi_cs_n] -to [get_clocks clk_core]
 # It lands on the synchronizer's first stage, so no hold check applies.
 set_false_path -hold -fall_from [get_clocks spi_sck] -through [get_ports spi_cs_n] -to [get_clocks clk_core]
 
@@ -77,6 +83,6 @@ set_output_delay -clock rdo_clk -min -1.0 [get_ports {rdo_data* rdo_valid}]
 # Asynchronous resets
 # rst_n and link_rst_n assert at any time and release through the core's
 # reset synchronizers, so we only bound their spread to one core cycle.
-set_max_delay 10 -ignore_clock_latency -from [get_ports {rst_n link_rst_n}]
+set_max_delay $functional_period -ignore_clock_latency -from [get_ports {rst_n link_rst_n}]
 # No clock launches them, so a hold check has nothing to compare against.
 set_false_path -hold -from [get_ports {rst_n link_rst_n}]

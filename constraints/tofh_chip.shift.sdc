@@ -42,7 +42,11 @@ set_output_delay -clock clk_core -min 0 $shift_outputs
 
 # Asynchronous resets
 # rst_n reaches every reset pin directly in shift and link_rst_n reaches the
-# link reset synchronizers, so we only bound their spread to one core cycle.
-set_max_delay 10 -ignore_clock_latency -from [get_ports {rst_n link_rst_n}]
+# link reset synchronizers, so we only bound their spread to one functional
+# core cycle.
+if {![info exists functional_period]} {
+    set functional_period 10
+}
+set_max_delay $functional_period -ignore_clock_latency -from [get_ports {rst_n link_rst_n}]
 # No clock launches them, so a hold check has nothing to compare against.
 set_false_path -hold -from [get_ports {rst_n link_rst_n}]

@@ -23,7 +23,10 @@ set_load 0.06 [all_outputs]
 # only bound their spread to one core cycle. The input delay of 0 gives the
 # bound a start point.
 set_input_delay -clock clk_core 0 [get_ports {rst_n link_rst_n}]
-# One core cycle at most
-set_max_delay 10 -ignore_clock_latency -from [get_ports {rst_n link_rst_n}]
+# One functional core cycle at most
+if {![info exists functional_period]} {
+    set functional_period 10
+}
+set_max_delay $functional_period -ignore_clock_latency -from [get_ports {rst_n link_rst_n}]
 # They are asynchronous to every clock, so no hold check applies.
 set_false_path -hold -from [get_ports {rst_n link_rst_n}]

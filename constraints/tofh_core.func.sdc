@@ -1,8 +1,14 @@
 # tofh_core in functional mode
 
 # Clocks
-create_clock -name clk_core -period 10 [get_ports clk_core]
-create_clock -name clk_link -period 10 [get_ports clk_link]
+# clk_core runs at 100 MHz unless a speed grade's file sets its period
+# first. The link keeps the detector's 100 MHz.
+if {![info exists functional_period]} {
+    set functional_period 10
+}
+set link_period 10
+create_clock -name clk_core -period $functional_period [get_ports clk_core]
+create_clock -name clk_link -period $link_period [get_ports clk_link]
 create_clock -name spi_sck -period 40 [get_ports spi_sck]
 
 # The readout clock is clk_core inverted, gated and delayed, and the host
@@ -100,62 +106,63 @@ set_output_delay -clock rdo_clk -min -2.21 [get_ports {rdo_data* rdo_valid}]
 set_output_delay -clock clk_core -clock_fall 0 [get_ports rdo_clk]
 
 # Crossings
-# Every bound is one clk_core period with -ignore_clock_latency, and no hold
-# check is made, because each path lands on a synchronizer or on data that a
+# Every bound is the period of the faster of clk_core and clk_link, with
+# -ignore_clock_latency, and no hold check is made, because each path lands on a synchronizer or on data that a
 # synchronized handshake keeps still.
+set crossing_bound [expr {min($functional_period, $link_period)}]
 
 # Event FIFO write pointer into clk_core. It is Gray-coded, so a skew of up to
 # one period between its bits still reads as the old or the new pointer.
-set_max_delay 10 -ignore_clock_latency -from [get_pins u_event_fifo.write_gray*/CLK] -to [get_pins u_event_fifo.u_write_pointer_sync.g_bit*.u_sync.stage1*/D]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_event_fifo.write_gray*/CLK] -to [get_pins u_event_fifo.u_write_pointer_sync.g_bit*.u_sync.stage1*/D]
 # Ends on the synchronizer's first stage
 set_false_path -hold -from [get_pins u_event_fifo.write_gray*/CLK] -to [get_pins u_event_fifo.u_write_pointer_sync.g_bit*.u_sync.stage1*/D]
 
 # Event FIFO read pointer into clk_link, Gray-coded like the write pointer
-set_max_delay 10 -ignore_clock_latency -from [get_pins u_event_fifo.read_gray*/CLK] -to [get_pins u_event_fifo.u_read_pointer_sync.g_bit*.u_sync.stage1*/D]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_event_fifo.read_gray*/CLK] -to [get_pins u_event_fifo.u_read_pointer_sync.g_bit*.u_sync.stage1*/D]
 # Ends on the synchronizer's first stage
 set_false_path -hold -from [get_pins u_event_fifo.read_gray*/CLK] -to [get_pins u_event_fifo.u_read_pointer_sync.g_bit*.u_sync.stage1*/D]
 
 # Read side ready into clk_link, a single-bit reset-state handshake
-set_max_delay 10 -ignore_clock_latency -from [get_pins u_event_fifo.read_ready*/CLK] -to [get_pins u_event_fifo.u_ready_sync.stage1*/D]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_event_fifo.read_ready*/CLK] -to [get_pins u_event_fifo.u_ready_sync.stage1*/D]
 # Ends on the synchronizer's first stage
 set_false_path -hold -from [get_pins u_event_fifo.read_ready*/CLK] -to [get_pins u_event_fifo.u_ready_sync.stage1*/D]
 
 # Receiver ready into clk_core, a single-bit reset-state handshake
-set_max_delay 10 -ignore_clock_latency -from [get_pins u_link_rx.receiver_ready*/CLK] -to [get_pins u_event_fifo.u_link_ready_sync.stage1*/D]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_link_rx.receiver_ready*/CLK] -to [get_pins u_event_fifo.u_link_ready_sync.stage1*/D]
 # Ends on the synchronizer's first stage
 set_false_path -hold -from [get_pins u_link_rx.receiver_ready*/CLK] -to [get_pins u_event_fifo.u_link_ready_sync.stage1*/D]
 
 # Dropped-word count into clk_core, Gray-coded like the FIFO pointers
-set_max_delay 10 -ignore_clock_latency -from [get_pins u_link_rx.drop_count_gray*/CLK] -to [get_pins u_event_fifo.u_drop_count_sync.g_bit*.u_sync.stage1*/D]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_link_rx.drop_count_gray*/CLK] -to [get_pins u_event_fifo.u_drop_count_sync.g_bit*.u_sync.stage1*/D]
 # Ends on the synchronizer's first stage
 set_false_path -hold -from [get_pins u_link_rx.drop_count_gray*/CLK] -to [get_pins u_event_fifo.u_drop_count_sync.g_bit*.u_sync.stage1*/D]
 
 # SPI request toggle into clk_core, one bit that changes once per request
-set_max_delay 10 -ignore_clock_latency -from [get_pins u_spi_target.request_toggle*/CLK] -to [get_pins u_regfile.u_request_sync.stage1*/D]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_spi_target.request_toggle*/CLK] -to [get_pins u_regfile.u_request_sync.stage1*/D]
 # Ends on the synchronizer's first stage
 set_false_path -hold -from [get_pins u_spi_target.request_toggle*/CLK] -to [get_pins u_regfile.u_request_sync.stage1*/D]
 
 # SPI request command, address and data into clk_core. They change on the
 # edge that toggles the request and then hold until the next frame, and the
 # register file reads them only after the toggle has passed its synchronizer.
-set_max_delay 10 -ignore_clock_latency -from [get_pins {u_spi_target.request_write*/CLK u_spi_target.request_address*/CLK u_spi_target.request_data*/CLK}] -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins {u_spi_target.request_write*/CLK u_spi_target.request_address*/CLK u_spi_target.request_data*/CLK}] -to [get_clocks clk_core]
 # Still while they are read
 set_false_path -hold -from [get_pins {u_spi_target.request_write*/CLK u_spi_target.request_address*/CLK u_spi_target.request_data*/CLK}] -to [get_clocks clk_core]
 
 # SPI acknowledge toggle into spi_sck, one bit that changes once per request
-set_max_delay 10 -ignore_clock_latency -from [get_pins u_regfile.acknowledge_toggle*/CLK] -to [get_pins u_spi_target.u_acknowledge_sync.stage1*/D]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_regfile.acknowledge_toggle*/CLK] -to [get_pins u_spi_target.u_acknowledge_sync.stage1*/D]
 # Ends on the synchronizer's first stage
 set_false_path -hold -from [get_pins u_regfile.acknowledge_toggle*/CLK] -to [get_pins u_spi_target.u_acknowledge_sync.stage1*/D]
 
 # SPI read value into spi_sck. The register file sets it on the edge that
 # toggles the acknowledge, and the MISO shift register loads it only after
 # that toggle has passed its synchronizer.
-set_max_delay 10 -ignore_clock_latency -from [get_pins u_regfile.read_data*/CLK] -to [get_clocks spi_sck]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_regfile.read_data*/CLK] -to [get_clocks spi_sck]
 # Still while it is loaded
 set_false_path -hold -from [get_pins u_regfile.read_data*/CLK] -to [get_clocks spi_sck]
 
 # spi_cs_n into the register file's frame guard in clk_core, to which it is
 # asynchronous
-set_max_delay 10 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_pins u_regfile.u_select_sync.stage1*/D]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_pins u_regfile.u_select_sync.stage1*/D]
 # Ends on the synchronizer's first stage
 set_false_path -hold -from [get_ports spi_cs_n] -to [get_pins u_regfile.u_select_sync.stage1*/D]

@@ -111,7 +111,8 @@ proc read_flat_design {corner chip_netlist core_netlist chip_parasitics core_par
 # test clock muxes' cut arcs of the core's file of the same mode are copied
 # with each pin and cell moved under the core's instance, and read. Those
 # that name ports are left out, because the chip's file bounds the same
-# ports at its own pins.
+# ports at its own pins. Plain variables of the file (the clock periods and
+# the crossing bound) come along.
 proc scoped_objects {kind instance args} {
     set patterns [lindex $args end]
     set scoped [lmap pattern $patterns {string cat $instance/ $pattern}]
@@ -133,6 +134,9 @@ proc core_exception_commands {path instance} {
         regexp {^\s*(\S*)} $command -> first
         if {$first eq "source" && [regexp {(\S+\.sdc)\]?\s*$} $command -> name]} {
             lappend commands {*}[core_exception_commands [file join [file dirname $path] [file tail $name]] $instance]
+        } elseif {$first in {set if} && ![regexp {get_(ports|pins|cells|clocks)} $command]} {
+            # Periods and bounds that the exceptions below use
+            lappend commands $command
         } elseif {$first in {set_max_delay set_min_delay set_false_path set_multicycle_path set_disable_timing}
             && ![string match {*get_ports*} $command]} {
             lappend commands [string map [list {[get_pins } "\[scoped_objects pins $instance " \

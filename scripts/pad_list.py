@@ -70,20 +70,36 @@ def value(command, option):
     return float(match[1]) if match else None
 
 
-def read_constraints(path):
-    """The SDC's commands, one a line, without comments, and with the variables that name ports filled in."""
+def read_constraints(path, variables=None):
+    """The SDC's commands, one a line, without comments, with the files that it
+    sources read in place, and with the variables that name ports or hold a
+    number filled in. A number set under 'if {![info exists NAME]}' is a
+    default, which a speed grade's file may have set before."""
     commands = []
-    variables = {}
+    variables = {} if variables is None else variables
+    default_of = None
     for line in Path(path).read_text().splitlines():
         line = line.split("#", 1)[0].strip()
         if not line:
             continue
-        match = re.fullmatch(r"set\s+(\w+)\s+(\[get_ports\s+.*\])", line)
-        if match:
-            variables[match[1]] = match[2]
-            continue
         for name, text in variables.items():
             line = re.sub(rf"\${name}\b", lambda _: text, line)
+        match = re.fullmatch(r"if \{!\[info exists (\w+)\]\} \{", line)
+        if match:
+            default_of = match[1]
+            continue
+        if line == "}" and default_of:
+            default_of = None
+            continue
+        match = re.fullmatch(r"set\s+(\w+)\s+(\[get_ports\s+.*\]|-?[\d.]+)", line)
+        if match:
+            if match[1] != default_of or match[1] not in variables:
+                variables[match[1]] = match[2]
+            continue
+        match = re.fullmatch(r"source \[file join \[file dirname \[info script\]\] (\S+\.sdc)\]", line)
+        if match:
+            commands.extend(read_constraints(Path(path).parent / match[1], variables))
+            continue
         commands.append(line)
     return commands
 
@@ -156,6 +172,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", default="flow/tofh_chip/settings.tcl")
     parser.add_argument("--rtl", default="rtl/tofh_chip.sv")
+    parser.add_argument("--title", default="Lugoj-TOFH pad list")
     parser.add_argument("--constraints", default="constraints/tofh_chip.func.sdc")
     parser.add_argument("--shift-constraints", default="constraints/tofh_chip.shift.sdc")
     parser.add_argument("--def", dest="def_path", help="chip DEF for the bond pad centres")
@@ -226,8 +243,8 @@ def main():
         "   ring settings, the chip RTL and the chip constraints. Edit those and",
         "   run make pad-list, not this file.",
         "",
-        "Lugoj-TOFH pad list",
-        "===================",
+        arguments.title,
+        "=" * len(arguments.title),
         "",
         f"The chip has {len(rows)} pad sites, {per_side} a side, of which {bonded} are bonded.",
         "The list is generated from the pad ring settings of the chip flow, the",

@@ -155,6 +155,16 @@ foreach change $eco_changes {
                 }
             }
         }
+        move {
+            if {[llength $arguments] != 2} {
+                stop_flow "ECO: move takes an instance and the instance to place it beside: $change"
+            }
+            foreach name $arguments {
+                if {[$block findInst $name] eq "NULL" && ![dict exists $new_cells $name]} {
+                    stop_flow "ECO: no instance $name"
+                }
+            }
+        }
         remove {
             if {[llength $arguments] != 1} {
                 stop_flow "ECO: remove takes one instance: $change"
@@ -248,6 +258,15 @@ if {[llength $eco_changes] > 0} {
                 }
                 $iterm connect $net
                 lappend touched_nets [$net getName]
+            }
+            move {
+                lassign [lrange $change 1 end] name near
+                set inst [$block findInst $name]
+                lassign [[$block findInst $near] getLocation] x y
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+                lappend changed_cells $name
+                puts "ECO: moved $name beside $near"
             }
             remove {
                 set name [lindex $change 1]

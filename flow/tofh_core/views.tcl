@@ -36,13 +36,12 @@ read_db $build_dir/final/tofh_core.odb
 
 # Constraints without set_driving_cell
 # The model would count the driving cell of the clock ports into every arc,
-# and the chip puts its own pads there. The copies keep their folder
-# together, since the mode's file sources the common one beside it.
+# and the chip puts its own pads there. The whole folder is copied, since
+# the mode's file sources others beside it.
 set sdc_dir $views_dir/constraints
 file mkdir $sdc_dir
-set sources [list [dict get [list func $constraints shift $::env(FLOW_SHIFT_SDC)] $mode]]
-lappend sources [file join [file dirname [lindex $sources 0]] tofh_core.common.sdc]
-foreach source $sources {
+set mode_file [dict get [list func $constraints shift $::env(FLOW_SHIFT_SDC)] $mode]
+foreach source [glob -directory [file dirname $mode_file] *.sdc] {
     set input [open $source]
     set lines [split [read $input] \n]
     close $input
@@ -51,7 +50,7 @@ foreach source $sources {
     close $output
 }
 set ::clock_tree_built 1
-read_constraints $sdc_dir/[file tail [lindex $sources 0]]
+read_constraints $sdc_dir/[file tail $mode_file]
 set_propagated_clock [all_clocks]
 
 set_kit_parasitics
