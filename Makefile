@@ -311,11 +311,17 @@ $(CHIP_FINAL)/tofh_chip.gds: $(CHIP_FINAL)/gds_inputs.sha
 
 # Pad list for the hand-off, from the pad ring settings, the chip RTL and
 # constraints, and the bond pads of the chip's floorplan
-pad-list: doc/pad_list.rst
+PAD_LIST ?= doc/pad_list.rst
+PAD_LIST_TITLE ?= Lugoj-TOFH pad list
+CHIP_SDC_FUNC ?= constraints/tofh_chip.func.sdc
+CHIP_SDC_SHIFT ?= constraints/tofh_chip.shift.sdc
 
-doc/pad_list.rst: scripts/pad_list.py $(CHIP_FLOW)/settings.tcl rtl/tofh_chip.sv \
-    constraints/tofh_chip.func.sdc constraints/tofh_chip.shift.sdc $(CHIP_BUILD)/floorplan/floorplan.def
-	python3 scripts/pad_list.py --def $(CHIP_BUILD)/floorplan/floorplan.def --output $@
+pad-list: $(PAD_LIST)
+
+$(PAD_LIST): scripts/pad_list.py $(CHIP_FLOW)/settings.tcl rtl/tofh_chip.sv \
+    $(wildcard constraints/tofh_chip.*.sdc) $(CHIP_BUILD)/floorplan/floorplan.def
+	python3 scripts/pad_list.py --def $(CHIP_BUILD)/floorplan/floorplan.def --constraints $(CHIP_SDC_FUNC) \
+	    --shift-constraints $(CHIP_SDC_SHIFT) --title '$(PAD_LIST_TITLE)' --output $@
 
 # The chip's picture draws the core as its abstract, with the pad ring, the
 # power ring and the pad joins.
@@ -360,8 +366,10 @@ $(CHIP_FINAL)/tofh_chip_%.spef: $(CHIP_FINAL)/spef_inputs.sha
 # Both levels' netlists and parasitics in one timer session for each mode
 # and corner, with the chip's constraints and the core's exceptions.
 FLAT_BUILD ?= build/flat
+FLAT_CHIP_CONSTRAINTS ?= constraints/tofh_chip.{mode}.sdc
+FLAT_CORE_CONSTRAINTS ?= constraints/tofh_core.{mode}.sdc
 FLAT_INPUTS := $(CHIP_FINAL)/tofh_chip.v $(CORE_FINAL)/tofh_core.v $(CHIP_SPEFS) $(CORE_SPEFS) \
-    constraints/tofh_chip.func.sdc constraints/tofh_chip.shift.sdc $(CORE_MODE_CONSTRAINTS) \
+    $(wildcard constraints/tofh_chip.*.sdc) $(CORE_MODE_CONSTRAINTS) \
     scripts/flat_design.tcl flow/common/kit.tcl flow/common/stage.tcl $(CORE_FLOW)/settings.tcl
 
 .PHONY: flat-timing flat-timing-bad chip-clock-report chip-clock-report-bad
@@ -376,6 +384,7 @@ $(FLAT_BUILD)/flat_timing.passed: $(FLAT_BUILD)/flat_inputs.sha
 	python3 scripts/flat_timing.py --timer "$(PNR)" --chip-netlist $(CHIP_FINAL)/tofh_chip.v \
 	    --core-netlist $(CORE_FINAL)/tofh_core.v --chip-parasitics '$(CHIP_FINAL)/tofh_chip_{corner}.spef' \
 	    --core-parasitics '$(CORE_VIEWS_DIR)/tofh_core_{corner}.spef' --work $(FLAT_BUILD)/timing \
+	    --constraints '$(FLAT_CHIP_CONSTRAINTS)' --core-constraints '$(FLAT_CORE_CONSTRAINTS)' \
 	    --output $(FLAT_BUILD)/flat_timing.txt
 	touch $@
 
@@ -421,7 +430,8 @@ $(CHIP_CLOCK_ARRIVALS) &: $(FLAT_BUILD)/clock_inputs.sha
 	python3 scripts/clock_report.py --level chip --arrivals-only --timer "$(PNR)" \
 	    --chip-netlist $(CHIP_FINAL)/tofh_chip.v --core-netlist $(CORE_FINAL)/tofh_core.v \
 	    --chip-parasitics '$(CHIP_FINAL)/tofh_chip_{corner}.spef' \
-	    --core-parasitics '$(CORE_VIEWS_DIR)/tofh_core_{corner}.spef' --work $(CHIP_CLOCK_WORK)
+	    --core-parasitics '$(CORE_VIEWS_DIR)/tofh_core_{corner}.spef' --work $(CHIP_CLOCK_WORK) \
+	    --constraints $(CHIP_SDC_FUNC) --core-constraints $(CORE_SDC)
 
 $(FLAT_BUILD)/chip_clock_report.passed: $(CHIP_CLOCK_ARRIVALS)
 	rm -f $@
@@ -448,9 +458,11 @@ CLOCK_REPORT_RUN ?= unnamed
 
 .PHONY: clock-report-doc clock-report-doc-bad
 
+CLOCK_REPORT_DOC ?= doc/clock_report.rst
+
 clock-report-doc: $(CHIP_CLOCK_ARRIVALS)
 	python3 scripts/clock_report.py --level chip --work $(CHIP_CLOCK_WORK) --run '$(CLOCK_REPORT_RUN)' \
-	    --document $(FLAT_BUILD)/clock_report.rst --document doc/clock_report.rst
+	    --document $(FLAT_BUILD)/clock_report.rst --document $(CLOCK_REPORT_DOC)
 
 # The page must fail on a skew limit that no tree meets, on an arrival file
 # with a line that can't be read, and on a missing arrival file.
@@ -604,17 +616,28 @@ OWN_CHECKS := scan-shift clock-report chip-clock-report flat-timing reset-xcheck
 # SIGNOFF_FLAGS=--release applies the release bars to both levels.
 SIGNOFF_FLAGS ?=
 
-# The two chip GDS files take most of the build, one thread each, so they
-# are drawn side by side.
+# SIGNOFF_RELEASES picks the releases that one call signs off: 1.0, 1.1
+# (ECO 1) and 2.0 (the 110 MHz grade). A release is built on the ones
+# before it, which are built too but not signed off unless named.
+SIGNOFF_RELEASES ?= 1.0 1.1 2.0
+signoff_release = $(filter $(1),$(SIGNOFF_RELEASES))
+SIGNOFF_BUILDS := final views chip-final pad-list $(if $(call signoff_release,1.1 2.0),eco1) \
+    $(if $(call signoff_release,2.0),grade110)
+
+# The chip GDS files take most of the build, one thread each, so they are
+# drawn side by side.
 signoff:
-	$(MAKE) -j2 final views chip-final pad-list eco1
+	$(MAKE) -j2 $(SIGNOFF_BUILDS)
 	status=0; \
-	signoff run signoff/tofh_core.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(if $(call signoff_release,1.0),signoff run signoff/tofh_core.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tofh_chip.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks || status=1; \
-	signoff run signoff/tofh_core_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k own-checks || status=1;) \
+	$(if $(call signoff_release,1.1),signoff run signoff/tofh_core_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tofh_chip_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k eco1-own-checks eco1-chip-frozen || status=1; \
+	$(MAKE) -k eco1-own-checks eco1-chip-frozen || status=1;) \
+	$(if $(call signoff_release,2.0),signoff run signoff/tofh_core_110.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/tofh_chip_110.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k grade110-own-checks grade110-chip-frozen || status=1;) \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
@@ -643,6 +666,7 @@ ci-function: eco1-source
 	signoff run signoff/tofh_core.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/core_function
 	signoff run signoff/tofh_chip.toml --only lock,design,bench --out $(CI_OUT)/chip_function
 	signoff run signoff/tofh_core_eco1.toml --only lock,design,bench --out $(CI_OUT)/core_eco1_function
+	signoff run signoff/tofh_core_110.toml --only lock,design,bench --out $(CI_OUT)/core_110_function
 
 ci-early: place chip-synth
 	signoff run signoff/tofh_core.toml --early $(CORE_BUILD)/place/placed.def --out $(CI_OUT)/core_early
@@ -673,12 +697,13 @@ HANDOFF_FILES = --add gds $(CHIP_GDS) $(CORE_FINAL)/tofh_core.gds \
     --add lib $(filter %.lib,$(CORE_VIEWS)) \
     --add netlist $(CHIP_FINAL)/tofh_chip.v $(CORE_FINAL)/tofh_core.v \
     --add spef $(CHIP_SPEFS) $(CORE_SPEFS) \
-    --add sdc constraints/tofh_chip.func.sdc constraints/tofh_chip.shift.sdc \
-        constraints/tofh_core.func.sdc constraints/tofh_core.shift.sdc constraints/tofh_core.common.sdc \
-    --add doc doc/pad_list.rst $(FLAT_BUILD)/clock_report.rst
+    --add sdc $(HANDOFF_SDC) \
+    --add doc $(PAD_LIST) $(FLAT_BUILD)/clock_report.rst
+HANDOFF_SDC ?= constraints/tofh_chip.func.sdc constraints/tofh_chip.shift.sdc \
+    constraints/tofh_core.func.sdc constraints/tofh_core.shift.sdc constraints/tofh_core.common.sdc
 # The build rewrites these tracked pages, which alone don't make the tree
 # dirty.
-HANDOFF_GENERATED = --generated doc/pad_list.rst --generated doc/clock_report.rst
+HANDOFF_GENERATED = --generated $(PAD_LIST) --generated $(CLOCK_REPORT_DOC)
 
 .PHONY: handoff handoff-copy handoff-collect handoff-bad
 
@@ -692,8 +717,12 @@ ifeq ($(HANDOFF_RELEASE),1.0)
 else ifeq ($(HANDOFF_RELEASE),1.1)
 	$(MAKE) eco1 chip-spef pad-list
 	$(MAKE) $(ECO1) clock-report-doc handoff-copy
+else ifeq ($(HANDOFF_RELEASE),2.0)
+	$(MAKE) grade110 chip-spef
+	$(MAKE) $(GRADE110) pad-list clock-report-doc handoff-copy \
+	    HANDOFF_NOTE="110 MHz grade, clk_core at 9.09 ns$(if $(HANDOFF_NOTE),; $(HANDOFF_NOTE))"
 else
-	@echo "handoff: no release $(HANDOFF_RELEASE); the releases are 1.0 and 1.1"; exit 1
+	@echo "handoff: no release $(HANDOFF_RELEASE); the releases are 1.0, 1.1 and 2.0"; exit 1
 endif
 
 # HANDOFF_NOTE, such as the sign-off call and runs that judged the build,
@@ -832,3 +861,79 @@ runs/tofh_core_eco1.png: $(ECO1_CORE_BUILD)/final/tofh_core.def scripts/eco_pict
 
 runs/tofh_core_eco1_regfile.png: $(ECO1_CORE_BUILD)/final/tofh_core.def scripts/eco_picture.py
 	$(ECO1_PICTURE) --area 500 1300 700 1500 --output $@
+
+# 110 MHz grade, release 2.0
+# Release 1.1's function with clk_core at 9.09 ns, made as timing changes
+# on release 1.1's finished core. The grade's constraints are short files
+# that set the period and read the release files. The chip keeps release
+# 1.0's layout around the grade's core, as in release 1.1. Each step runs
+# in the same rules as release 1.0, with the variables of GRADE110.
+GRADE110_CORE_BUILD := build/tofh_core_110
+GRADE110_CHIP_FINAL := build/tofh_chip_110/final
+GRADE110 := CORE_BUILD=$(GRADE110_CORE_BUILD) CORE_RTL="$(ECO1_RTL)" \
+    CORE_SDC=constraints/tofh_core.func_110.sdc CORE_SHIFT_SDC=constraints/tofh_core.shift_110.sdc \
+    CORE_CONSTRAINTS="constraints/tofh_core.func_110.sdc constraints/tofh_core.func.sdc constraints/tofh_core.common.sdc" \
+    CORE_ECO_START=$(ECO1_CORE_BUILD)/final/tofh_core.odb CORE_ECO_CHANGES=eco/grade110_changes.tcl \
+    CORE_SCAN_CHAINS_START=$(ECO1_CORE_BUILD)/eco/scan_chains.txt CORE_SCAN_CHAINS=$(ECO1_CORE_BUILD)/eco/scan_chains.txt \
+    CHECKS_BUILD=build/checks_110 FLAT_BUILD=build/flat_110 \
+    FLAT_CHIP_CONSTRAINTS='constraints/tofh_chip.{mode}_110.sdc' FLAT_CORE_CONSTRAINTS='constraints/tofh_core.{mode}_110.sdc' \
+    CHIP_SDC_FUNC=constraints/tofh_chip.func_110.sdc CHIP_SDC_SHIFT=constraints/tofh_chip.shift_110.sdc \
+    PAD_LIST=doc/pad_list_110.rst PAD_LIST_TITLE="Lugoj-TOFH pad list, 110 MHz grade" \
+    CLOCK_REPORT_DOC=doc/clock_report_110.rst \
+    HANDOFF_SDC="$(wildcard constraints/*.sdc)" \
+    CORE_IR_RUN=build/signoff/tofh_core_110 CHIP_IR_RUN=build/signoff/tofh_chip_110 \
+    CHIP_CORE_LEF=$(GRADE110_CORE_BUILD)/views/tofh_core.lef CHIP_CORE_GDS=$(GRADE110_CORE_BUILD)/final/tofh_core.gds \
+    CHIP_GDS=$(GRADE110_CHIP_FINAL)/tofh_chip.gds
+
+.PHONY: grade110 grade110-core grade110-chip grade110-own-checks grade110-chip-frozen grade110-chip-frozen-bad
+.PHONY: grade110-equivalence
+
+grade110: grade110-core grade110-chip
+
+# The core: synthesis of release 1.1's RTL at the grade's period, which
+# the equivalence checks compare with, then the grade's changes on release
+# 1.1's finished core and the stages after them
+grade110-core: eco1-core
+	$(MAKE) $(GRADE110) synth final views
+
+# The chip: a copy of release 1.0's DEF with the seal ring and fill drawn
+# again around the grade's core
+grade110-chip: $(GRADE110_CHIP_FINAL)/tofh_chip.gds
+
+$(GRADE110_CHIP_FINAL)/tofh_chip.def: $(CHIP_FINAL)/tofh_chip.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(GRADE110_CHIP_FINAL)/gds_inputs.sha: grade110-core $(GRADE110_CHIP_FINAL)/tofh_chip.def FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(GRADE110_CHIP_FINAL)/tofh_chip.def $(GRADE110_CORE_BUILD)/views/tofh_core.lef \
+	    $(GRADE110_CORE_BUILD)/final/tofh_core.gds $(CHIP_FLOW)/sealring_fill.py > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(GRADE110_CHIP_FINAL)/tofh_chip.gds: $(GRADE110_CHIP_FINAL)/gds_inputs.sha
+	$(PYTHON_EXE) $(CHIP_FLOW)/sealring_fill.py --def $(GRADE110_CHIP_FINAL)/tofh_chip.def \
+	    --core-lef $(GRADE110_CORE_BUILD)/views/tofh_core.lef --core-gds $(GRADE110_CORE_BUILD)/final/tofh_core.gds \
+	    --output $@ 2>&1 | tee $(GRADE110_CHIP_FINAL)/gds.log
+
+# The chip's own layout in the grade is release 1.0's, held by the same DEF
+# comparison as in release 1.1.
+grade110-chip-frozen: $(GRADE110_CHIP_FINAL)/tofh_chip.def
+	cmp $(CHIP_FINAL)/tofh_chip.def $(GRADE110_CHIP_FINAL)/tofh_chip.def
+	@echo "grade110-chip-frozen: the chip's DEF equals release 1.0's"
+
+# The comparison must fail on a copy with one pad cell moved.
+grade110-chip-frozen-bad: $(GRADE110_CHIP_FINAL)/tofh_chip.def
+	@mkdir -p $(GRADE110_CHIP_FINAL)/bad
+	@sed -e 's/^\(    - u_pad_irq .* ( \)\([0-9]*\) /\11000\2 /' \
+	    $(GRADE110_CHIP_FINAL)/tofh_chip.def > $(GRADE110_CHIP_FINAL)/bad/tofh_chip.def
+	@if cmp -s $(CHIP_FINAL)/tofh_chip.def $(GRADE110_CHIP_FINAL)/bad/tofh_chip.def; then \
+	    echo "grade110-chip-frozen-bad: the moved pad passed"; exit 1; fi
+	@echo "grade110-chip-frozen-bad: the moved pad was found"
+
+# The finished netlist against release 1.1's RTL, and the project's own
+# checks on the grade's layout, with its pad list
+grade110-equivalence: grade110-core
+	$(MAKE) $(GRADE110) equivalence-final
+
+grade110-own-checks: grade110-core
+	$(MAKE) -k $(GRADE110) own-checks equivalence-final pad-list
