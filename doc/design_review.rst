@@ -301,3 +301,114 @@ below are its findings, with what was done about each.
        synthesis' reference writer, and the sign-off's rtl check compares
        the finished netlist with the patched sources too.
      - ``make eco1-equivalence``; sign-off rtl and equiv checks
+
+110 MHz grade
+-------------
+
+The plan's section on the 110 MHz grade was given to one reviewer with
+the requirements, the interface specification and the plan, after the
+period-only timing of release 1.1 (runs T13 and C12) and before the
+grade's changes. The rows below are its findings, with what was done
+about each. Two questions it raised that no document answered are at
+the end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - GR-1
+     - The ``irq`` path had 7.88 ns at the chip and took 8.50 ns. The
+       planned buffering saves about 0.6 ns, which leaves -0.02 ns.
+     - high
+     - The register also takes its clock from the branch net two levels
+       above its leaf, 0.43 ns earlier at slow and inside the skew
+       target, and one large buffer beside it drives the wire to the
+       pad. Its own loads in the register file sit within 10 um of it
+       and stay on its output.
+     - flat timing of the grade (``irq`` +0.08 ns at slow, run T15);
+       clock report of the grade
+   * - GR-2
+     - By the plan's own weighted sum, equal drive still misses the
+       readout window by 0.03 ns, and the claim that nothing does
+       better was not shown. Release 1.0's margins moved by 0.455 ns do
+       not give C12's slacks.
+     - high
+     - The plan now gives the corner ratios from the kit's Liberty: every
+       cell slows 2.3 to 2.9 times from fast to slow, and the delay
+       cells least. C12 differs from release 1.0's margins because the
+       ``clk_core`` pad's fall-rise difference is 0.35 and 0.9 ns, not
+       the plan's 0.23 and 0.60 ns. Three attempts were made, and the
+       window stays open (``signoff/pending``).
+     - flat timing, runs T14 and T15; ``runs/t13_grade110.rst``
+   * - GR-3
+     - The scan-link constraint bounds every path between the clocks
+       and drops their hold checks, and the stated cause named a 4,545 ns
+       common period.
+     - medium
+     - Naming only the chain inputs and lockup latches was tried, and the
+       sign-off command's exception check found no path through a
+       latch's output where the latch starts the path. The clock pairs
+       stay: every path keeps its 9.09 ns bound, and the crossings check
+       still reports any path between the clocks without a
+       synchronizer. The cause is now given right (edges within
+       picoseconds in a 9,090 ns common period).
+     - sign-off exceptions and crossings checks of ``tofh_core_110``
+   * - GR-4
+     - The ECO stage had no way to move a cell or to move a clock pin.
+     - medium
+     - A ``move`` change kind was added; ``connect`` came with release
+       1.1. The ``irq`` register keeps its place, so the scan chains do
+       not change.
+     - ECO stage log of T15; scan shift simulation of the grade
+   * - GR-5
+     - With the link at 100 MHz and the core at 110 MHz the FIFO must
+       be filled on purpose for a throughput window, and the reset
+       recovery was derived at equal clocks.
+     - medium
+     - The bench runs unchanged at the grade's period and drives
+       ``clk_link`` at 0.995 of the core period, so in simulation the
+       link is faster than the core and fills the FIFO. Reset lengths are
+       given in cycles of each clock and hold at any ratio.
+     - bench runs of ``tofh_core_110`` (workload and resets)
+   * - GR-6
+     - The interface specification gave 100 MHz, a window of 1.0 to
+       5.0 ns and an ``rdo_clk`` of one gate.
+     - medium
+     - The specification now gives the window as 1.0 ns after an edge
+       to 5.0 ns before the next (1.0 to 4.09 ns in the grade), the
+       grade's clock, and ``rdo_clk`` as inverted, gated and delayed.
+     - interface specification
+   * - GR-7
+     - The ``rdo_clk`` port bound misses at 10 ns too, so its miss is not
+       the period's.
+     - low
+     - True. Only the router's timer counts that port. The sign-off
+       timing treats it as the source of the generated clock and passed
+       it in every run, so the grade's extra bound was dropped.
+     - sign-off timing of ``tofh_core`` and ``tofh_core_110``
+   * - GR-8
+     - The SRAM read path leaves 0.71 ns, not 1.3 ns.
+     - low
+     - Corrected; the plan says that the +1.21 ns rests on the early
+       SRAM clock.
+     - sign-off timing of ``tofh_core_110``
+   * - GR-9
+     - The requirements name no release 2.0, the Budgets section's pad
+       figures are older than C12, and the window assumes a 50% duty
+       cycle.
+     - low
+     - Release numbers are the project's. The grade's section gives the
+       measured pad figures next to the release's budget, and states
+       the duty cycle and its effect (0.09 ns per 1%).
+     - none needed
+
+The reviewer also asked for the SRAMs' minimum period and pulse width
+at 9.09 ns, which the sign-off timing checks as pulse width, and for the
+spacing between a FIFO write and the read of the same word. A word is
+read only after its write pointer has passed two synchronizer stages in
+``clk_core``, at least 18.2 ns after the write at the grade.

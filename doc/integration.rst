@@ -30,10 +30,30 @@ Releases
        and constraints are those of release 1.0. The block's abstract
        differs only in its routing obstructions. Five scan chains are 1 to
        4 registers longer.
+   * - 2.0
+     - the 110 MHz grade: release 1.1's function with ``clk_core`` at
+       9.09 ns, made as timing changes on release 1.1's finished core;
+       not signed off (see below)
+     - new core views, netlists, SPEF and GDS of both levels, and the
+       grade's constraint files, which set the period and read the
+       release files. ``clk_link``, SPI, scan shift and every board budget
+       stay as they were; every crossing's bound is 9.09 ns. The readout
+       window at the pins is 1.0 to 4.09 ns after the ``rdo_clk`` edge.
+       The pinout, pads, block outline, pins and scan chains are release
+       1.1's.
 
 ``make handoff`` gathers release 1.1. ``make handoff HANDOFF_RELEASE=1.0``
-gathers release 1.0, which make still builds from the same checkout, and
-the manifest names the release in its first line.
+gathers release 1.0 and ``HANDOFF_RELEASE=2.0`` the 110 MHz grade, which
+make builds from the same checkout, and the manifest names the release in
+its first line and the grade in its head.
+
+The 110 MHz grade misses the readout window by 0.12 ns of setup at the
+fast corner and 0.06 ns of hold at the slow corner in flat timing (run
+T15), and the sign-off command's timing of both levels fails on it. A
+board that samples ``rdo_data`` with the specified 5.0 ns setup and
+-1.0 ns hold has that much less margin than specified at 110 MHz. Everything else of the grade that
+was run met its targets; what was not run is listed in
+``runs/t13_grade110.rst``.
 
 The chip
 --------

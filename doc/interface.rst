@@ -24,7 +24,8 @@ Ports
    * - ``clk_core``
      - in
      -
-     - core clock, 100 MHz; scan shift clock (25 MHz) in test mode
+     - core clock, 100 MHz, or 110 MHz in the 110 MHz grade; scan shift clock
+       (25 MHz) in test mode
    * - ``rst_n``
      - in
      - async
@@ -48,7 +49,7 @@ Ports
    * - ``rdo_clk``
      - out
      -
-     - forwarded readout clock, ``clk_core`` passed through one gate
+     - forwarded readout clock, ``clk_core`` inverted, gated and delayed
    * - ``rdo_valid``
      - out
      - ``rdo_clk``
@@ -248,11 +249,13 @@ the value as two 16-bit words, bits 15:0 first, then bits 31:16. The
 1, so a frame takes 16,384 cycles. ``rdo_valid`` is 0 outside a frame,
 and ``rdo_data`` is then 0.
 
-``rdo_clk`` is ``clk_core`` passed through a clock gate and a pad. It
-runs from a few cycles after ``rst_n`` is released. Data change on its
-rising edge and are sampled by the host on the next rising edge: at the
-pins, ``rdo_data`` and ``rdo_valid`` change between 1.0 ns and 5.0 ns
-after the rising edge of ``rdo_clk``.
+``rdo_clk`` is ``clk_core`` inverted, passed through a clock gate and a
+few delay cells, and driven out by a pad. It runs from a few cycles after
+``rst_n`` is released. Data change after its rising edge and are sampled
+by the host on the next rising edge: at the pins, ``rdo_data`` and
+``rdo_valid`` change at least 1.0 ns after a rising edge of ``rdo_clk``
+and at least 5.0 ns before the next one. That is 1.0 to 5.0 ns after the
+edge at 100 MHz, and 1.0 to 4.09 ns in the 110 MHz grade.
 
 Hits keep flowing during a readout. An increment counts in the old frame
 if it is issued into its bank before the read-and-clear of its counter,

@@ -516,6 +516,229 @@ their own supply nets. Those 16 pads are therefore excepted from the
 command's netlist comparison, with that reason, and the DEF comparison
 covers them.
 
+110 MHz grade
+-------------
+
+The 110 MHz grade runs ``clk_core`` at 9.09 ns at the slow corner, so
+that the event FIFO drains sooner after a burst and a frame's read and
+clear takes 149 us instead of 164 us. The link stays at the detector's
+100 MHz, SPI at up to 25 MHz and scan shift at 25 MHz. Every other
+target stays as the specification gives it: port budgets, uncertainty,
+derates, insertion and skew, hold buffers, static drop and
+electromigration, routing layers, throughput and latency, scan, pinout
+and outline. The function is release 1.1's. Every crossing's bound
+becomes 9.09 ns, the period of the faster clock. Releases 1.0 and 1.1
+keep their RTL, constraints and databases.
+
+The grade's constraints are short files that set the functional period
+and then read the release constraints
+(``constraints/tofh_core.func_110.sdc`` and the other three). The core's
+functional file also bounds the scan links between clock domains, which
+at 100 MHz were timed as one cycle because the link and core clocks
+shared a period (see below).
+
+Release 1.1 at 9.09 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+Before any change we timed release 1.1's routed core alone (run T13)
+and flat in the chip (run C12) with only the period changed. The core
+figures are from the router's timer on the release database and the
+sign-off command's timing check; the chip figures are from flat timing.
+Slack in ns, with the scan links set aside (they are a constraint
+matter):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path group
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - ``clk_core`` registers (worst: bank 3 saturating add)
+     - +0.14
+     - +0.24
+     - +1.3 or more
+     - +0.11
+   * - bank read data registers
+     - +1.21
+     -
+     -
+     -
+   * - bank SRAM inputs
+     - +5.12
+     - +0.24
+     -
+     -
+   * - FIFO read data registers
+     - +1.59
+     -
+     -
+     -
+   * - crossings (``set_max_delay``)
+     - +3.17
+     -
+     -
+     -
+   * - ``irq``, core
+     - -0.40
+     -
+     -
+     -
+   * - ``irq``, chip
+     - -0.62
+     -
+     -
+     -
+   * - ``rdo_data``, chip, worst bit
+     - +0.46
+     - -0.32
+     - -0.24
+     - +1.60
+
+So the logic inside the core already meets 9.09 ns, and what fails is
+at the core's edge: the interrupt and the readout window. With the scan links bounded as crossings, the
+sign-off timing of the core had no other miss. We therefore make the
+grade as a timing ECO on release 1.1's routed core, not a new
+implementation from synthesis. A new run would repeat the floorplan,
+tree and repair work that already meets the period inside the core,
+and none of the misses is a matter of logic depth. The chip's own
+layout, pads and pinout stay as release 1.0's.
+
+SRAM read paths
+~~~~~~~~~~~~~~~
+
+A bank SRAM gives its read data 7.41 to 7.60 ns after its clock pin at
+slow. At 9.09 ns, less 0.3 ns of uncertainty, 0.38 ns of late derate on
+the clock-to-output and about 0.1 ns of setup, 0.71 ns remain for the
+wire to the read data register (0.91 ns at 7.41 ns), with the SRAM and
+the register clocked at the same time. The registers sit at the data-out pins, as in
+release 1.0. The tree clocks every SRAM earlier than the flops by about
+its internal latency (0.85 ns at slow), because the skew target counts
+that latency, so the read data registers get about 0.9 ns of useful skew
+within the 0.6 ns target. T13 gives them +1.21 ns, which rests on that
+early SRAM clock. The SRAM input paths
+lose the same 0.9 ns, and keep +5.12 ns of setup. Their hold, which the
+early SRAM clock helps at slow, is +0.24 ns.
+
+Saturating add
+~~~~~~~~~~~~~~
+
+The forward select and 32-bit saturating add of each bank stay in one
+cycle. T13 gives the worst of them +0.14 ns at slow, in bank 3. No
+change is planned, but the ECO must not load these nets.
+
+Crossings and scan links
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every crossing keeps its synchronizer or handshake and gets a 9.09 ns
+bound, which T13 meets by 3.17 ns. The scan chains cross between the
+clk_link, spi_sck and clk_core registers, at the chain inputs on
+``link_data`` and through lockup latches. In functional mode ``scan_en``
+is 0 and these links carry nothing. At 100 MHz the timer saw them as
+one-cycle paths between clocks of equal period. At 9.09 ns the two
+periods differ, their edges come within picoseconds of each other
+somewhere in the common period of 9,090 ns, and the timer checks that
+closest pair, so T13 showed -8.0 ns of setup and -0.40 ns of hold on
+them. The grade's functional constraints give every path
+between these clocks the crossing bound and no hold check, as the named
+crossings already have. We tried naming only the chain inputs and the
+lockup latches instead, but the sign-off command's exception check found
+no path through a latch's output when the latch starts the path, and
+the lockup latches' names come from the layout. A path between the
+clocks keeps its bound either way, and the crossings check still finds
+any that lacks a synchronizer.
+
+Interrupt
+~~~~~~~~~
+
+``irq`` is a level with a two-cycle path. At the chip the path from the
+``clk_core`` pad to the ``irq`` pin has 2 x 9.09 - 10.0 - 0.3 = 7.88 ns.
+In C12 it took 8.50 ns: 3.14 ns of clock insertion, 0.61 ns from the
+register, whose output drives 95 fF of wire before its first buffer,
+0.40 ns of two buffers and 4.36 ns of output pad. Buffering alone saves
+about 0.6 ns, which leaves no margin, so the register also takes its
+clock from the branch net two levels above its leaf, 0.43 ns earlier at
+slow. That puts it 0.57 ns before the latest sink at slow, inside the
+0.6 ns skew target, which the clock report checks. The register's own
+loads in the register file stay on its output, and one large buffer
+beside it drives the 1 mm of wire to the pin and the pad.
+
+Readout window
+~~~~~~~~~~~~~~
+
+At 9.09 ns the data must change between 1.0 and 4.09 ns after the
+``rdo_clk`` edge at the pins. The data still launch on the rising edge
+of ``clk_core``, half a cycle before ``rdo_clk`` rises, so a shorter
+period moves the change 0.455 ns closer to the edge and the setup bound
+0.91 ns closer still. Release 1.0's margins at 10 ns were +0.07 ns of
+setup at fast and +0.22 ns of hold at slow, so the present scheme misses
+at 9.09 ns by about 0.38 ns and 0.24 ns. C12 gives -0.24 ns and
+-0.32 ns.
+
+A different delay line cannot close both. Each ``sg13g2_dlygate4sd3_1``
+in the ``rdo_clk`` path gives 0.23 ns of setup at fast and takes 0.59 ns
+of hold at slow (2.6 times as much, derates included), and removing one
+does the reverse. Setup at fast needs ``rdo_clk`` later and hold at slow
+needs it earlier, so any element whose delay grows from fast to slow
+moves one slack the wrong way. Moving ``rdo_clk`` onto the rising edge
+of the pad does not help either: the pad's fall-rise difference (0.35 ns
+at fast, 0.9 ns at slow in C12, more than the plan's 0.23 and 0.60)
+changes the two slacks by -0.71 and +1.71 ns, about the same ratio.
+
+What the delay line can use is the sum of the two slacks weighted by
+that ratio, ``setup(fast) + hold(slow) / 2.6``, which a delay change
+leaves as it is. It is set by the bits' spread, the derates and the
+pads. In C12 the bits differ. ``rdo_data[2]``, driven through a
+``sg13g2_buf_2`` whose slow edge (0.70 ns at slow) slows its pad, has the
+worst setup (-0.24 ns at fast), and ``rdo_data[8]``, with a
+``sg13g2_buf_4``, the worst hold (-0.32 ns at slow). With every bit
+driven like ``rdo_data[8]``, the weighted sum would be 0.09 - 0.32 / 2.6
+= -0.03 ns. So equal drive on all 17 outputs and a trim of the delay
+line bring the present scheme to within a few hundredths of a
+nanosecond of fitting, and the delay line and clock edges alone
+cannot do better. Every cell of the library slows by 2.3 to 2.9 times
+from fast to slow at the loads used here (from the kit's Liberty), and
+the delay cells are at the low end, so no cell type in the ``rdo_clk``
+path helps more than they do. Only wire, whose delay varies less, would,
+and the readout branch has little of it. The present figures also show
+the pad's fall-rise difference at 0.35 ns at fast and 0.9 ns at slow,
+more than the plan's 0.23 and 0.60 ns, which is why C12 does not match
+release 1.0's margins shifted by 0.455 ns. The window assumes a 50%
+duty cycle of ``clk_core`` at the pad, as the release does. Each 1% of
+duty moves ``rdo_clk`` by 0.09 ns. Three attempts follow, in this order,
+each judged by flat timing of the chip at both corners.
+
+1. Equal output stage: every ``rdo_data`` and ``rdo_valid`` register
+   drives its port through the same large buffer, so that the bits
+   differ only by their wires.
+2. The same with the delay line trimmed by one cell type, to balance
+   setup at fast against hold at slow on the worst bits.
+3. The bits' own clock and data wires balanced, so that the top and
+   bottom bits of the column, whose leaf wires are longest, match the
+   middle ones, which come within a few picoseconds of fitting.
+
+If all three miss, the readout window stays in ``signoff/pending`` with
+its best figure and what limits it, the grade goes on from the best
+routed core, and the README says that the grade is not signed off.
+
+Sign-off and hand-off
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade has its own configurations, ``signoff/tofh_core_110.toml``
+and ``signoff/tofh_chip_110.toml``, on the grade's locked limits. The
+chip of the grade is release 1.0's chip layout with the grade's core
+views and GDS, as in release 1.1. Every own check runs on the grade's
+layout (``make grade110-own-checks``): the scan shift through every
+chain, the four-state reset simulation, flat timing of both levels at
+9.09 ns, the clock report, drop and electromigration at both levels,
+utilization and hold buffers, and the equivalence of the finished
+netlist with release 1.1's RTL. The floorplan check runs on the placed
+database of release 1.0, which the grade does not change. ``make
+signoff`` takes ``SIGNOFF_RELEASES`` (1.0, 1.1 and 2.0 by default), so
+that a call can judge one release when all three take too long.
+Release 2.0 is this grade.
+
 Budgets
 -------
 

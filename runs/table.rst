@@ -252,3 +252,53 @@ figure.
      - 31,972 logic cells
      - 672,328 (52.10%)
      - ``release_1_1.rst``
+   * - T13, C12 (110 MHz grade)
+     - release 1.1's finished core and chip, timed at 9.09 ns with only
+       the period changed
+     - timing only (router's timer, sign-off timing, flat timing)
+     - inside the core +0.14; ``irq`` -0.40 core, -0.62 chip; readout
+       -0.24 setup at fast, -0.32 hold at slow (flat)
+     - -
+     - +0.11 (scan links aside)
+     - 0
+     - 0
+     - 31,972 logic cells
+     - 672,328
+     - ``t13_grade110.rst``
+   * - T14 (110 MHz grade)
+     - T13 with the equal readout output stage and the ``irq`` clock and
+       buffer
+     - ECO, finish, parasitics; flat timing
+     - ``irq`` -0.016, readout -0.003 setup at fast, -0.354 hold at slow
+       (flat)
+     - -
+     - +0.101 (router's timer)
+     - 0
+     - 0
+     - -
+     - -
+     - ``t13_grade110.rst``
+   * - T15, C13 (110 MHz grade)
+     - T14 with the delay line trimmed and the ``irq`` pin buffer removed
+     - ECO, finish, views; sign-off timing, crossings, frozen and bench
+       of the core, timing of the chip, flat timing, clock report
+     - readout: core -0.383 at fast, chip -0.275, flat -0.122 setup,
+       -0.056 hold; ``irq`` +0.084; +0.061 elsewhere at slow
+     - -6.24 (core, readout outputs)
+     - +0.082 (core), +0.036 (chip)
+     - 0
+     - 0
+     - release 1.1's, 2 added, 1 removed
+     - 672,498 (ECO stage)
+     - ``t13_grade110.rst``
+   * - T16 (110 MHz grade)
+     - T15 with a delay cell moved 550 um west for wire delay
+     - ECO stage stopped: placement not legal (readout region)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``t13_grade110.rst``
