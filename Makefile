@@ -637,7 +637,7 @@ signoff:
 	$(MAKE) -k eco1-own-checks eco1-chip-frozen || status=1;) \
 	$(if $(call signoff_release,2.0),signoff run signoff/tofh_core_110.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tofh_chip_110.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k grade110-own-checks grade110-chip-frozen || status=1;) \
+	$(MAKE) -k grade110-own-checks || status=1;) \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
@@ -718,8 +718,8 @@ else ifeq ($(HANDOFF_RELEASE),1.1)
 	$(MAKE) eco1 chip-spef pad-list
 	$(MAKE) $(ECO1) clock-report-doc handoff-copy
 else ifeq ($(HANDOFF_RELEASE),2.0)
-	$(MAKE) grade110 chip-spef
-	$(MAKE) $(GRADE110) pad-list clock-report-doc handoff-copy \
+	$(MAKE) grade110
+	$(MAKE) $(GRADE110) chip-spef pad-list clock-report-doc handoff-copy \
 	    HANDOFF_NOTE="110 MHz grade, clk_core at 9.09 ns$(if $(HANDOFF_NOTE),; $(HANDOFF_NOTE))"
 else
 	@echo "handoff: no release $(HANDOFF_RELEASE); the releases are 1.0, 1.1 and 2.0"; exit 1
@@ -771,7 +771,6 @@ ECO1 := CORE_BUILD=$(ECO1_CORE_BUILD) CORE_RTL="$(ECO1_RTL)" CORE_ECO_START=$(CO
     CORE_ECO_CHANGES=eco/eco1_changes.tcl CORE_SCAN_CHAINS_START=$(CORE_BUILD)/place/scan_chains.txt \
     CORE_SCAN_CHAINS=$(ECO1_CORE_BUILD)/eco/scan_chains.txt CHECKS_BUILD=build/checks_eco1 \
     FLAT_BUILD=build/flat_eco1 CORE_IR_RUN=build/signoff/tofh_core_eco1 CHIP_IR_RUN=build/signoff/tofh_chip_eco1 \
-    CHIP_CORE_LEF=$(CORE_VIEWS_DIR)/tofh_core.lef CHIP_CORE_GDS=$(CORE_FINAL)/tofh_core.gds \
     CHIP_GDS=$(ECO1_CHIP_FINAL)/tofh_chip.gds
 
 .PHONY: eco1 eco1-source eco1-core eco1-chip eco1-equivalence eco1-equivalence-bad eco1-own-checks
@@ -865,28 +864,26 @@ runs/tofh_core_eco1_regfile.png: $(ECO1_CORE_BUILD)/final/tofh_core.def scripts/
 # 110 MHz grade, release 2.0
 # Release 1.1's function with clk_core at 9.09 ns, made as timing changes
 # on release 1.1's finished core. The grade's constraints are short files
-# that set the period and read the release files. The chip keeps release
-# 1.0's layout around the grade's core, as in release 1.1. Each step runs
-# in the same rules as release 1.0, with the variables of GRADE110.
+# that set the period and read the release files. The chip's stages run
+# again in a folder of their own on the grade's core abstract, because the
+# chip's routes at the core's east edge follow that abstract. Each step
+# runs in the same rules as release 1.0, with the variables of GRADE110.
 GRADE110_CORE_BUILD := build/tofh_core_110
-GRADE110_CHIP_FINAL := build/tofh_chip_110/final
+GRADE110_CHIP_BUILD := build/tofh_chip_110
 GRADE110 := CORE_BUILD=$(GRADE110_CORE_BUILD) CORE_RTL="$(ECO1_RTL)" \
     CORE_SDC=constraints/tofh_core.func_110.sdc CORE_SHIFT_SDC=constraints/tofh_core.shift_110.sdc \
     CORE_CONSTRAINTS="constraints/tofh_core.func_110.sdc constraints/tofh_core.func.sdc constraints/tofh_core.common.sdc" \
     CORE_ECO_START=$(ECO1_CORE_BUILD)/final/tofh_core.odb CORE_ECO_CHANGES=eco/grade110_changes.tcl \
     CORE_SCAN_CHAINS_START=$(ECO1_CORE_BUILD)/eco/scan_chains.txt CORE_SCAN_CHAINS=$(ECO1_CORE_BUILD)/eco/scan_chains.txt \
-    CHECKS_BUILD=build/checks_110 FLAT_BUILD=build/flat_110 \
+    CHIP_BUILD=$(GRADE110_CHIP_BUILD) CHECKS_BUILD=build/checks_110 FLAT_BUILD=build/flat_110 \
     FLAT_CHIP_CONSTRAINTS='constraints/tofh_chip.{mode}_110.sdc' FLAT_CORE_CONSTRAINTS='constraints/tofh_core.{mode}_110.sdc' \
     CHIP_SDC_FUNC=constraints/tofh_chip.func_110.sdc CHIP_SDC_SHIFT=constraints/tofh_chip.shift_110.sdc \
     PAD_LIST=doc/pad_list_110.rst PAD_LIST_TITLE="Lugoj-TOFH pad list, 110 MHz grade" \
     CLOCK_REPORT_DOC=doc/clock_report_110.rst \
     HANDOFF_SDC="$(wildcard constraints/*.sdc)" \
-    CORE_IR_RUN=build/signoff/tofh_core_110 CHIP_IR_RUN=build/signoff/tofh_chip_110 \
-    CHIP_CORE_LEF=$(GRADE110_CORE_BUILD)/views/tofh_core.lef CHIP_CORE_GDS=$(GRADE110_CORE_BUILD)/final/tofh_core.gds \
-    CHIP_GDS=$(GRADE110_CHIP_FINAL)/tofh_chip.gds
+    CORE_IR_RUN=build/signoff/tofh_core_110 CHIP_IR_RUN=build/signoff/tofh_chip_110
 
-.PHONY: grade110 grade110-core grade110-chip grade110-own-checks grade110-chip-frozen grade110-chip-frozen-bad
-.PHONY: grade110-equivalence
+.PHONY: grade110 grade110-core grade110-chip grade110-own-checks grade110-equivalence
 
 grade110: grade110-core grade110-chip
 
@@ -896,44 +893,15 @@ grade110: grade110-core grade110-chip
 grade110-core: eco1-core
 	$(MAKE) $(GRADE110) synth final views
 
-# The chip: a copy of release 1.0's DEF with the seal ring and fill drawn
-# again around the grade's core
-grade110-chip: $(GRADE110_CHIP_FINAL)/tofh_chip.gds
-
-$(GRADE110_CHIP_FINAL)/tofh_chip.def: $(CHIP_FINAL)/tofh_chip.def
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(GRADE110_CHIP_FINAL)/gds_inputs.sha: grade110-core $(GRADE110_CHIP_FINAL)/tofh_chip.def FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(GRADE110_CHIP_FINAL)/tofh_chip.def $(GRADE110_CORE_BUILD)/views/tofh_core.lef \
-	    $(GRADE110_CORE_BUILD)/final/tofh_core.gds $(CHIP_FLOW)/sealring_fill.py > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(GRADE110_CHIP_FINAL)/tofh_chip.gds: $(GRADE110_CHIP_FINAL)/gds_inputs.sha
-	$(PYTHON_EXE) $(CHIP_FLOW)/sealring_fill.py --def $(GRADE110_CHIP_FINAL)/tofh_chip.def \
-	    --core-lef $(GRADE110_CORE_BUILD)/views/tofh_core.lef --core-gds $(GRADE110_CORE_BUILD)/final/tofh_core.gds \
-	    --output $@ 2>&1 | tee $(GRADE110_CHIP_FINAL)/gds.log
-
-# The chip's own layout in the grade is release 1.0's, held by the same DEF
-# comparison as in release 1.1.
-grade110-chip-frozen: $(GRADE110_CHIP_FINAL)/tofh_chip.def
-	cmp $(CHIP_FINAL)/tofh_chip.def $(GRADE110_CHIP_FINAL)/tofh_chip.def
-	@echo "grade110-chip-frozen: the chip's DEF equals release 1.0's"
-
-# The comparison must fail on a copy with one pad cell moved.
-grade110-chip-frozen-bad: $(GRADE110_CHIP_FINAL)/tofh_chip.def
-	@mkdir -p $(GRADE110_CHIP_FINAL)/bad
-	@sed -e 's/^\(    - u_pad_irq .* ( \)\([0-9]*\) /\11000\2 /' \
-	    $(GRADE110_CHIP_FINAL)/tofh_chip.def > $(GRADE110_CHIP_FINAL)/bad/tofh_chip.def
-	@if cmp -s $(CHIP_FINAL)/tofh_chip.def $(GRADE110_CHIP_FINAL)/bad/tofh_chip.def; then \
-	    echo "grade110-chip-frozen-bad: the moved pad passed"; exit 1; fi
-	@echo "grade110-chip-frozen-bad: the moved pad was found"
+# The chip: release 1.0's netlist, pad ring and floorplan script around the
+# grade's core, to GDS with seal ring and fill
+grade110-chip: grade110-core
+	$(MAKE) $(GRADE110) chip-final
 
 # The finished netlist against release 1.1's RTL, and the project's own
 # checks on the grade's layout, with its pad list
 grade110-equivalence: grade110-core
 	$(MAKE) $(GRADE110) equivalence-final
 
-grade110-own-checks: grade110-core
+grade110-own-checks: grade110
 	$(MAKE) -k $(GRADE110) own-checks equivalence-final pad-list

@@ -1,5 +1,5 @@
-# Chip top of the 110 MHz grade: release 1.0's chip layout around the
-# grade's core
+# Chip top of the 110 MHz grade: release 1.0's chip netlist, pads and
+# floorplan around the grade's core
 include = "signoff/tofh_chip_110.limits.toml"
 design = "designs/tofh_chip_110.json"
 
@@ -16,24 +16,19 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
-# The chip's netlist is release 1.0's, and its DEF a copy of release
-# 1.0's. Its GDS is drawn again, because the fill over the core keeps
-# clear of the core's new wires.
+# The chip's stages run again on the grade's core abstract, in a folder
+# of their own.
 [files]
-synth = "build/tofh_chip/synth/tofh_chip.v"
+synth = "build/tofh_chip_110/synth/tofh_chip.v"
 def = "build/tofh_chip_110/final/tofh_chip.def"
 gds = "build/tofh_chip_110/final/tofh_chip.gds"
 
-# The command judges the chip's netlist against release 1.0's, as the flow
-# writes it from the finished layout. It refuses a DEF start that equals
-# the final DEF, so the layout kinds (placement, base layers, pins, pin
-# order, outline) are left to make grade110-chip-frozen, which compares the two
-# DEF files byte for byte.
+# The grade keeps release 1.0's chip netlist, pads and core placement.
+# Only the routes at the core's east edge follow the grade's abstract.
 [frozen]
-start = "build/tofh_chip/final/tofh_chip.v"
-keep = ["ports", "netlist", "clock_tree"]
-except = ["IO_BOND_u_pad_vdd_*", "IO_BOND_u_pad_vss_*", "IO_BOND_u_pad_iovdd_*", "IO_BOND_u_pad_iovss_*"]
-reason = "the chip's own netlist does not change in the grade; only the core block inside it does. The netlist ties the 16 supply bond pads to constants, which joins the core and I/O supplies' bond pads where the DEF keeps them on their own supply nets, so those pads are compared in the DEF by make grade110-chip-frozen instead"
+start = "build/tofh_chip/final/tofh_chip.def"
+keep = ["ports", "netlist", "placement", "pins", "pin_order", "outline"]
+reason = "the grade changes only the core block; the chip keeps release 1.0's netlist, pad ring, core placement, pins and outline, and routes again only where the core's abstract changed"
 
 # Corners
 # The kit's three, with the pads' Liberty of the same conditions, time the
