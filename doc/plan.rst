@@ -727,8 +727,13 @@ Sign-off and hand-off
 
 The grade has its own configurations, ``signoff/tofh_core_110.toml``
 and ``signoff/tofh_chip_110.toml``, on the grade's locked limits. The
-chip of the grade is release 1.0's chip layout with the grade's core
-views and GDS, as in release 1.1. Every own check runs on the grade's
+chip of the grade keeps release 1.0's netlist, pad ring, floorplan and
+scripts, and its stages run again on the grade's core abstract in a
+folder of their own. Unlike release 1.1's, the grade's abstract differs
+at the east edge, where the readout buffers were resized, and the chip's
+routes to the readout pins follow it, so a copy of release 1.0's chip
+layout would not match the grade's core. The sign-off frozen check holds
+the chip's netlist, placement, pins and outline to release 1.0's. Every own check runs on the grade's
 layout (``make grade110-own-checks``): the scan shift through every
 chain, the four-state reset simulation, flat timing of both levels at
 9.09 ns, the clock report, drop and electromigration at both levels,

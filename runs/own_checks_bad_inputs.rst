@@ -88,8 +88,3 @@ others are make targets, and CI runs the first three of them.
      - a copy of the chip's DEF with ``u_pad_irq`` moved
      - ``eco1-chip-frozen-bad: the moved pad was found``
        (``make eco1-chip-frozen-bad``, run C7)
-   * - chip DEF comparison for the 110 MHz grade (``make
-       grade110-chip-frozen``)
-     - a copy of the grade's chip DEF with ``u_pad_irq`` moved
-     - the moved pad was found (the target's commands, run on the
-       folder of run T15 while make would have rebuilt release 1.0 first)

@@ -148,6 +148,32 @@ netlists, the routed and finished DEF files of both cores, release 1.1's
 ECO DEF, the core views and the chip's DEF came out byte for byte equal
 to those of the release 1.1 call's build on commit ``1a80772``.
 
+The grade's chip
+----------------
+
+The first run of the grade's own checks rebuilt the chip's stages on the
+grade's core abstract in release 1.0's chip folder, because make's
+variables for the grade pointed the chip at the grade's abstract. The
+routes at the core's east edge came out different (332 lines of the DEF,
+near the readout pins), so the grade's chip can't be a copy of release
+1.0's layout as planned. The grade's chip stages now run in a folder of
+their own on the grade's abstract, release 1.0's chip was built again
+in its folder and equals the release call's byte for byte, and release
+1.1's make variables no longer point the chip at release 1.1's abstract
+(its own checks used release 1.0's chip database as it stands).
+
+The same own checks, on the core of T15 and the chip built on its
+abstract, gave: scan shift through all eight chains (811 to 815
+registers), the four-state reset simulation with no unknown control,
+utilization 52.10%, the equivalence of the finished netlist with
+release 1.1's RTL (proved equal), and the core's clock report within
+insertion and skew but failing on the readout window. Flat timing failed
+on the readout window (-0.094 ns of setup at fast, -0.048 ns of hold at
+slow on that chip) and on the chain inputs, which the chip's constraints
+bounded without the clock latencies that the core's model counts; the
+chip's file now counts them. Electromigration of both levels could not
+run without the grade's drop analysis.
+
 What stays open
 ---------------
 
