@@ -771,6 +771,7 @@ ECO1 := CORE_BUILD=$(ECO1_CORE_BUILD) CORE_RTL="$(ECO1_RTL)" CORE_ECO_START=$(CO
     CORE_ECO_CHANGES=eco/eco1_changes.tcl CORE_SCAN_CHAINS_START=$(CORE_BUILD)/place/scan_chains.txt \
     CORE_SCAN_CHAINS=$(ECO1_CORE_BUILD)/eco/scan_chains.txt CHECKS_BUILD=build/checks_eco1 \
     FLAT_BUILD=build/flat_eco1 CORE_IR_RUN=build/signoff/tofh_core_eco1 CHIP_IR_RUN=build/signoff/tofh_chip_eco1 \
+    CHIP_CORE_LEF=$(CORE_VIEWS_DIR)/tofh_core.lef CHIP_CORE_GDS=$(CORE_FINAL)/tofh_core.gds \
     CHIP_GDS=$(ECO1_CHIP_FINAL)/tofh_chip.gds
 
 .PHONY: eco1 eco1-source eco1-core eco1-chip eco1-equivalence eco1-equivalence-bad eco1-own-checks

@@ -158,9 +158,9 @@ routes at the core's east edge came out different (332 lines of the DEF,
 near the readout pins), so the grade's chip can't be a copy of release
 1.0's layout as planned. The grade's chip stages now run in a folder of
 their own on the grade's abstract, release 1.0's chip was built again
-in its folder and equals the release call's byte for byte, and release
-1.1's make variables no longer point the chip at release 1.1's abstract
-(its own checks used release 1.0's chip database as it stands).
+in its folder and equals the release call's byte for byte. Release
+1.1's make variables keep the chip on release 1.0's abstract, so its own
+checks use release 1.0's chip database as it stands.
 
 The same own checks, on the core of T15 and the chip built on its
 abstract, gave: scan shift through all eight chains (811 to 815
