@@ -51,3 +51,43 @@ with a manifest whose first line is ``# release 1.1``.
 So release 1.1 is not signed off by the command's verdict: three
 configurations give SIGNOFF PASS, and ``tofh_chip_eco1`` fails only on
 the frozen item that the command cannot judge for an unchanged layout.
+
+The second call
+---------------
+
+The frozen table of ``tofh_chip_eco1`` then took release 1.0's chip
+netlist as its start (ports, netlist and clock tree), with the 16 supply
+bond pads excepted because the netlist ties them to constants, and the
+layout kinds stayed with the DEF comparison (``runs/t8_eco1.rst``). The
+pending row was removed. The second call was again one ``make signoff
+SIGNOFF_FLAGS=--release`` on a fresh clone, of commit ``1a80772``, with
+an empty build folder. Its runs are T11 (``tofh_core``), C10
+(``tofh_chip``), T12 (``tofh_core_eco1``) and C11 (``tofh_chip_eco1``).
+It took 154 minutes (21:11 to 23:45 UTC) and make ended with exit
+status 0::
+
+    SIGNOFF PASS tofh_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tofh_chip: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS tofh_core_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS tofh_chip_eco1: 32 passed; not applicable: rebuilt, faults
+
+The chip's frozen check passed 4 of 4 items, and DRC and LVS of the chip
+around the new core passed again (``PASS  drc  3 of 3 items passed,
+2998 s``, ``PASS  lvs  24 of 24``). Every own check of both releases
+passed, the equivalence of the finished netlist with the patched RTL and
+``eco1-chip-frozen`` among them. The figures equal those of the first
+call: core setup +0.151 ns and hold +0.100 ns, chip +0.073 ns and
++0.223 ns, 229 cells added and 742 nets routed again by the ECO, core
+power 24.84 mW, chip power 42.93 mW, chip drop 0.200%.
+
+The hand-off came from the same build folder, after the clone moved to
+commit ``5a93b8e``, which changes only the Makefile's hand-off target (a
+note for the manifest), so nothing was built again::
+
+    make handoff HANDOFF_RELEASE=1.1 CLOCK_REPORT_RUN='C11 (release 1.1 call on commit 1a80772)' \
+        HANDOFF_NOTE='release 1.1 call on commit 1a80772 (runs T11, C10, T12, C11): ...'
+    handoff: 23 files in build/handoff, commit 5a93b8e589c43f34bb5dec638b1e4e0b610a53bb
+
+The manifest's head names release 1.1, the commit, the call and its
+runs, and ``doc/clock_report.rst`` now names run C11; its figures are
+those of C9. Release 1.1 is signed off by this call.

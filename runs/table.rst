@@ -252,6 +252,18 @@ figure.
      - 31,972 logic cells
      - 672,328 (52.10%)
      - ``release_1_1.rst``
+   * - T11, C10, T12, C11 (release 1.1, second call)
+     - commit ``1a80772``; ``make signoff SIGNOFF_FLAGS=--release`` from
+       an empty build folder
+     - release 1.0 and ECO 1 to GDS; PASS on all four configurations
+     - core +0.151, chip +0.073 (sign-off)
+     - 0
+     - core +0.100, chip +0.223 (sign-off)
+     - 0
+     - 0
+     - 31,972 logic cells
+     - 672,328 (52.10%)
+     - ``release_1_1.rst``
    * - T13, C12 (110 MHz grade)
      - release 1.1's finished core and chip, timed at 9.09 ns with only
        the period changed
