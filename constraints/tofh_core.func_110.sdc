@@ -13,7 +13,12 @@ source [file join [file dirname [info script]] tofh_core.func.sdc]
 # of these clocks gets the crossing bound and no hold check, as the named
 # crossings above already have. No path loses its bound, and the crossings
 # check still finds any path between the clocks without a synchronizer.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks clk_core]
+# From clk_link into clk_core the bound keeps the clock latencies, as the
+# chip's file does for the chain inputs: with 4.5 ns of board delay and the
+# chain input's hold buffers, which shift mode needs, the path from the
+# chip's pin takes more than one period when the capture clock's latency
+# is left out.
+set_max_delay $crossing_bound -from [get_clocks clk_link] -to [get_clocks clk_core]
 # No hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_core]
 # The other way, into the link receiver's registers

@@ -110,9 +110,9 @@ proc read_flat_design {corner chip_netlist core_netlist chip_parasitics core_par
 # The chip's constraints cover the board side only. The crossings and the
 # test clock muxes' cut arcs of the core's file of the same mode are copied
 # with each pin and cell moved under the core's instance, and read. Those
-# that name ports, or only whole clocks, are left out, because the chip's
-# file bounds the same ports and clocks at its own level. Plain variables of
-# the file (the clock periods and the crossing bound) come along.
+# that name ports are left out, because the chip's file bounds the same
+# ports at its own pins. Plain variables of the file (the clock periods and
+# the crossing bound) come along.
 proc scoped_objects {kind instance args} {
     set patterns [lindex $args end]
     set scoped [lmap pattern $patterns {string cat $instance/ $pattern}]
@@ -138,7 +138,7 @@ proc core_exception_commands {path instance} {
             # Periods and bounds that the exceptions below use
             lappend commands $command
         } elseif {$first in {set_max_delay set_min_delay set_false_path set_multicycle_path set_disable_timing}
-            && ![string match {*get_ports*} $command] && [regexp {get_(pins|cells)} $command]} {
+            && ![string match {*get_ports*} $command]} {
             lappend commands [string map [list {[get_pins } "\[scoped_objects pins $instance " \
                 {[get_cells } "\[scoped_objects cells $instance "] $command]
         }
