@@ -1,4 +1,4 @@
-T13 to T16: the 110 MHz grade on release 1.1's core
+T13 to T18: the 110 MHz grade on release 1.1's core
 ====================================================
 
 The grade runs ``clk_core`` at 9.09 ns (plan, 110 MHz grade). These runs
@@ -173,6 +173,47 @@ slow on that chip) and on the chain inputs, which the chip's constraints
 bounded without the clock latencies that the core's model counts; the
 chip's file now counts them. Electromigration of both levels could not
 run without the grade's drop analysis.
+
+T17 and T18: the grade's chip and a setup margin
+------------------------------------------------
+
+With the chip built on the grade's abstract (C14) and the link-to-core
+bound counting clock latencies at both levels, the grade's own checks
+gave in flat timing, slow corner for setup and hold at slow, fast for
+setup at fast:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - flat timing (ns)
+     - sign-off timing of the core (ns)
+   * - readout, setup at fast
+     - -0.100 (``rdo_data[0]``)
+     - -0.383 against the core's budget
+   * - readout, hold at slow
+     - -0.047 (``rdo_valid``)
+     - passes against the core's budget
+   * - bank 3's saturating add, setup at slow
+     - -0.067 (``result_value[27]``)
+     - +0.255 on the same path (T17)
+   * - chain inputs from ``link_data``
+     - met
+     - met
+
+On the add path flat timing reads 8.32 ns of data path where the
+sign-off timing reads 8.00 ns, and the launch clock 0.41 ns after the
+capture clock. The router's timer on the core alone, with the same
+parasitics as flat timing, gives +0.28 ns. So the difference lies in the
+chip's clock path and the parasitics that flat timing reads, and it was
+not found in this session.
+
+T17 gave the ECO's repair a setup margin of 0.2 ns. It found 22
+endpoints under the margin (the 17 readout outputs and bank 3's add),
+stopped short of the target, and left the router's timer at -0.067 ns
+at slow, which is the ``rdo_clk`` port's own bound that only the
+router's timer counts. The margin was taken out again, so T18 is T15's
+change list built by make on the current constraints.
 
 What stays open
 ---------------
