@@ -53,3 +53,12 @@ change remove output38
 # worst bits (run T14). The last long delay cell becomes a medium one,
 # which moves rdo_clk 0.13 ns earlier at fast and 0.29 ns at slow.
 change swap {u_readout.u_output.u_rdo_clock.u_delay.g_long[2].u_cell} sg13g2_dlygate4sd2_1
+
+# Bank 3 saturating add
+# The add's select fans out through a buf_1 to eight gates, and a nand2_1
+# in the carry chain drives 71 fF, 0.99 ns of the path between them at
+# slow. The repair left the path at -0.067 ns on the router's extracted
+# wires (run T18), because the readout outputs, which it can't meet, hid
+# it, so both drivers are sized up here.
+change swap rebuffer1780 sg13g2_buf_4
+change swap _20357_ sg13g2_nand2_2
