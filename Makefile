@@ -906,3 +906,13 @@ grade110-equivalence: grade110-core
 
 grade110-own-checks: grade110
 	$(MAKE) -k $(GRADE110) own-checks equivalence-final pad-list
+
+# Placement picture of the grade's changes on release 1.1's core: cells
+# added, resized or moved in red
+.PHONY: grade110-picture
+
+grade110-picture: runs/tofh_core_110.png
+
+runs/tofh_core_110.png: $(GRADE110_CORE_BUILD)/final/tofh_core.def scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py --def $< --start $(ECO1_CORE_BUILD)/final/tofh_core.def \
+	    $(addprefix --lef ,$(filter-out %_tech.lef,$(CORE_LEFS))) --changed --marker 14 --output $@

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placement picture of an ECO: the cells of the finished core, with those that the start lacks drawn in red."""
+"""Placement picture of an ECO: the cells of the finished core, with those that the start lacks (or, with --changed, holds with another master or place) drawn in red."""
 
 import argparse
 import re
@@ -40,6 +40,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="LEF files with the cells' sizes")
     parser.add_argument("--area", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"), help="area in um")
     parser.add_argument("--marker", type=float, default=0.0, help="draw each new cell at least this wide, in um")
+    parser.add_argument("--changed", action="store_true", help="draw resized and moved cells in red too")
     parser.add_argument("--output", required=True, help="PNG")
     arguments = parser.parse_args()
 
@@ -60,7 +61,7 @@ def main():
             continue
         width, height = sizes[master]
         box = db.DBox(x, y, x + width, y + height)
-        if name not in start:
+        if name not in start or (arguments.changed and start[name] != (master, x, y)):
             new_count += 1
             grow = max(0.0, (arguments.marker - min(width, height)) / 2)
             top.shapes(new_layer).insert(box.enlarged(grow, grow))
@@ -90,7 +91,8 @@ def main():
     else:
         view.zoom_fit()
     view.save_image(arguments.output, 800, 800)
-    print(f"eco picture: {new_count} new cells of {len(cells)} drawn in {arguments.output}")
+    kind = "new or changed" if arguments.changed else "new"
+    print(f"eco picture: {new_count} {kind} cells of {len(cells)} drawn in {arguments.output}")
     return 0
 
 
