@@ -626,7 +626,19 @@ Saturating add
 
 The forward select and 32-bit saturating add of each bank stay in one
 cycle. T13 gives the worst of them +0.14 ns at slow, in bank 3. No
-change is planned, but the ECO must not load these nets.
+change was planned, but the ECO must not load these nets.
+
+The two extractions disagree on this path. After the readout and
+interrupt changes the sign-off timing gave bank 3's add +0.26 ns at slow,
+while the router's extraction, which writes the hand-off SPEF and feeds
+flat timing, gave -0.067 ns, with 0.32 ns more data path. The repair did
+not take the path up, because it set the readout outputs apart and
+stopped. Two weak drivers on the path took 0.99 ns of it: the buffer
+that fans the select out to eight gates (``sg13g2_buf_1``, 0.33 ns
+slew) and a carry NAND driving 71 fF (``sg13g2_nand2_1``, 0.66 ns
+slew). The change list sizes them up to ``sg13g2_buf_4`` and
+``sg13g2_nand2_2``, which gives the path +0.39 ns on the router's
+extraction (run T19).
 
 Crossings and scan links
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,4 +1,4 @@
-T13 to T18: the 110 MHz grade on release 1.1's core
+T13 to T19: the 110 MHz grade on release 1.1's core
 ====================================================
 
 The grade runs ``clk_core`` at 9.09 ns (plan, 110 MHz grade). These runs
@@ -203,17 +203,82 @@ setup at fast:
 
 On the add path flat timing reads 8.32 ns of data path where the
 sign-off timing reads 8.00 ns, and the launch clock 0.41 ns after the
-capture clock. The router's timer on the core alone, with the same
-parasitics as flat timing, gives +0.28 ns. So the difference lies in the
-chip's clock path and the parasitics that flat timing reads, and it was
-not found in this session.
+capture clock (0.11 ns once the pessimism on the common part of the
+tree is taken off).
 
 T17 gave the ECO's repair a setup margin of 0.2 ns. It found 22
 endpoints under the margin (the 17 readout outputs and bank 3's add),
 stopped short of the target, and left the router's timer at -0.067 ns
-at slow, which is the ``rdo_clk`` port's own bound that only the
-router's timer counts. The margin was taken out again, so T18 is T15's
-change list built by make on the current constraints.
+at slow. The margin was taken out again, so T18 is T15's change list
+built by make on the current constraints. T18's whole sign-off run was
+cut off when the machine stopped, and no figure of it was kept.
+
+T19: bank 3's add on the router's extraction
+--------------------------------------------
+
+We timed T18's core alone with the router's timer, its final netlist and
+the SPEF that the view stage writes, which is the file that flat timing
+and the hand-off read. It gives bank 3's add exactly the flat figure,
+-0.067 ns, so the chip's clock path plays no part. The difference to the
+sign-off timing's +0.255 ns is the two extractions, and on this path the
+router's is 0.32 ns more pessimistic. The ECO stage's own report shows
+why the repair left it::
+
+    [INFO RSZ-0094] Found 18 endpoints with setup violations.
+    [INFO RSZ-9934] A few ends lie far behind all others; they were set apart, so that the others could meet.
+    ECO, extracted: slow       setup WNS  -0.067 TNS    -0.067   hold WNS   0.165 TNS     0.000 ns
+
+Two drivers took 0.99 ns of the path::
+
+     8    0.051    0.330    0.389    3.235 ^ rebuffer1780/X (sg13g2_buf_1)
+     5    0.071    0.663    0.600    4.794 v _20357_/Y (sg13g2_nand2_1)
+
+The change list now sizes them up (``sg13g2_buf_4``, ``sg13g2_nand2_2``).
+With that, the ECO stage reports::
+
+    ECO, extracted: slow       setup WNS   0.280 TNS     0.000   hold WNS   0.165 TNS     0.000 ns
+
+The add path reads +0.391 ns on the router's extraction, and flat timing
+fails only on the readout window. Hold and the hold buffers did not
+change (0.95% of cell area).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ns)
+     - T18
+     - T19
+   * - bank 3's add, setup at slow, router's extraction
+     - -0.067
+     - +0.391
+   * - flat timing, worst ``clk_core`` setup at slow
+     - -0.067 (add)
+     - +0.084 (``irq``)
+   * - flat timing, readout setup at fast
+     - -0.100
+     - -0.100
+   * - flat timing, readout hold at slow
+     - -0.047
+     - -0.047
+   * - core sign-off timing, readout setup at fast
+     - -0.383 (T15)
+     - -0.386
+   * - chip sign-off timing, readout setup at fast
+     - -0.275 (C13)
+     - -0.246 (C15)
+
+We then ran the sign-off command on both levels for the checks that give
+the recorded figures (``--only`` with ``--record``), because the grade
+had no row in ``runs/signoff.csv`` yet. Both failed one more item, the
+power check's own::
+
+    fail period/clk_link: the workload test=workload runs clk_link at 9.044 ns,
+      and the mode func signs it off at 10 ns; pass the bench that period in power.workload
+
+This is the locked bench's link clock again. The workload run gave
+27.18 mW for the core at the typical corner (release 1.1: 24.84 mW) and
+19.86 mW for the chip, which holds only the pads here, because the core's
+report then carried no power figure. The item is listed for both levels.
 
 What stays open
 ---------------

@@ -314,3 +314,41 @@ figure.
      - -
      - -
      - ``t13_grade110.rst``
+   * - T17 (110 MHz grade)
+     - T15 with a repair setup margin of 0.2 ns, taken out again
+     - ECO, finish; flat timing
+     - repair stopped short; bank 3's add -0.067 at slow on the router's
+       extraction
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - -
+     - ``t13_grade110.rst``
+   * - T18, C14 (110 MHz grade)
+     - T15's change list built by make, chip on the grade's abstract
+     - ECO, finish, views, chip routed; flat timing; whole sign-off cut
+       off by a machine stop
+     - flat: readout -0.100 setup at fast, -0.047 hold at slow; bank 3's
+       add -0.067 at slow
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - -
+     - ``t13_grade110.rst``
+   * - T19, C15 (110 MHz grade)
+     - T18 with two drivers of bank 3's add sized up
+     - ECO, finish, views, chip routed; sign-off figures of both levels
+       (``--only``, recorded), flat timing, clock reports
+     - readout: core -0.386 at fast, chip -0.246, flat -0.100 setup,
+       -0.047 hold; add +0.391; ``irq`` +0.084
+     - -6.28 (core, readout outputs)
+     - +0.100 (core), +0.046 (chip)
+     - 0
+     - 0
+     - as T15, two more resized
+     - 672,598
+     - ``t13_grade110.rst``
