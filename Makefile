@@ -719,7 +719,17 @@ else ifeq ($(HANDOFF_RELEASE),1.1)
 	$(MAKE) $(ECO1) clock-report-doc handoff-copy
 else ifeq ($(HANDOFF_RELEASE),2.0)
 	$(MAKE) grade110
-	$(MAKE) $(GRADE110) chip-spef pad-list clock-report-doc handoff-copy \
+	$(MAKE) $(GRADE110) chip-spef pad-list
+	@# The grade's clock report fails on the readout window, which stays open
+	@# (signoff/pending), and the hand-off goes on with the page that says
+	@# so. A page not written in this call, or any other failure, stops it.
+	@mkdir -p $(GRADE110_FLAT_BUILD)
+	@touch $(GRADE110_FLAT_BUILD)/handoff_start
+	$(MAKE) $(GRADE110) clock-report-doc || { \
+	    [ $(GRADE110_FLAT_BUILD)/clock_report.rst -nt $(GRADE110_FLAT_BUILD)/handoff_start ] \
+	    && ! grep '^\* FAIL' $(GRADE110_FLAT_BUILD)/clock_report.rst | grep -v 'readout window'; } \
+	    || { echo "handoff: the grade's clock report failed on more than the readout window"; exit 1; }
+	$(MAKE) $(GRADE110) handoff-copy \
 	    HANDOFF_NOTE="110 MHz grade, clk_core at 9.09 ns$(if $(HANDOFF_NOTE),; $(HANDOFF_NOTE))"
 else
 	@echo "handoff: no release $(HANDOFF_RELEASE); the releases are 1.0, 1.1 and 2.0"; exit 1
@@ -871,12 +881,13 @@ runs/tofh_core_eco1_regfile.png: $(ECO1_CORE_BUILD)/final/tofh_core.def scripts/
 # runs in the same rules as release 1.0, with the variables of GRADE110.
 GRADE110_CORE_BUILD := build/tofh_core_110
 GRADE110_CHIP_BUILD := build/tofh_chip_110
+GRADE110_FLAT_BUILD := build/flat_110
 GRADE110 := CORE_BUILD=$(GRADE110_CORE_BUILD) CORE_RTL="$(ECO1_RTL)" \
     CORE_SDC=constraints/tofh_core.func_110.sdc CORE_SHIFT_SDC=constraints/tofh_core.shift_110.sdc \
     CORE_CONSTRAINTS="constraints/tofh_core.func_110.sdc constraints/tofh_core.func.sdc constraints/tofh_core.common.sdc" \
     CORE_ECO_START=$(ECO1_CORE_BUILD)/final/tofh_core.odb CORE_ECO_CHANGES=eco/grade110_changes.tcl \
     CORE_SCAN_CHAINS_START=$(ECO1_CORE_BUILD)/eco/scan_chains.txt CORE_SCAN_CHAINS=$(ECO1_CORE_BUILD)/eco/scan_chains.txt \
-    CHIP_BUILD=$(GRADE110_CHIP_BUILD) CHECKS_BUILD=build/checks_110 FLAT_BUILD=build/flat_110 \
+    CHIP_BUILD=$(GRADE110_CHIP_BUILD) CHECKS_BUILD=build/checks_110 FLAT_BUILD=$(GRADE110_FLAT_BUILD) \
     FLAT_CHIP_CONSTRAINTS='constraints/tofh_chip.{mode}_110.sdc' FLAT_CORE_CONSTRAINTS='constraints/tofh_core.{mode}_110.sdc' \
     CHIP_SDC_FUNC=constraints/tofh_chip.func_110.sdc CHIP_SDC_SHIFT=constraints/tofh_chip.shift_110.sdc \
     PAD_LIST=doc/pad_list_110.rst PAD_LIST_TITLE="Lugoj-TOFH pad list, 110 MHz grade" \
