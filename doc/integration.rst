@@ -47,13 +47,19 @@ gathers release 1.0 and ``HANDOFF_RELEASE=2.0`` the 110 MHz grade, which
 make builds from the same checkout, and the manifest names the release in
 its first line and the grade in its head.
 
-The 110 MHz grade misses the readout window by 0.12 ns of setup at the
-fast corner and 0.06 ns of hold at the slow corner in flat timing (run
-T15), and the sign-off command's timing of both levels fails on it. A
-board that samples ``rdo_data`` with the specified 5.0 ns setup and
--1.0 ns hold has that much less margin than specified at 110 MHz. Everything else of the grade that
-was run met its targets; what was not run is listed in
-``runs/t13_grade110.rst``.
+The 110 MHz grade misses the readout window by 0.10 ns of setup at the
+fast corner and 0.05 ns of hold at the slow corner in flat timing (runs
+T20 and C16, the grade's sign-off call), and the sign-off command's
+timing of both levels fails on it. A board that samples ``rdo_data``
+with the specified 5.0 ns setup and -1.0 ns hold has that much less
+margin than specified at 110 MHz. The grade's static drop and
+electromigration were not measured, because the sign-off command takes
+the power from a bench run whose link clock is faster than the
+constraints' and refuses it; estimates scaled from release 1.1 by power
+stay far inside the limits (``runs/release_2_0.rst``). The chip's routes
+near the readout pins follow the grade's core abstract, so the grade's
+chip GDS differs from release 1.1's there, while its netlist, pad ring
+and core placement are release 1.0's.
 
 The chip
 --------

@@ -754,7 +754,10 @@ netlist with release 1.1's RTL. The floorplan check runs on the placed
 database of release 1.0, which the grade does not change. ``make
 signoff`` takes ``SIGNOFF_RELEASES`` (1.0, 1.1 and 2.0 by default), so
 that a call can judge one release when all three take too long.
-Release 2.0 is this grade.
+Release 2.0 is this grade. While the readout window stays open, the
+grade's clock report fails on it, and ``make handoff
+HANDOFF_RELEASE=2.0`` gathers the page that says so. Any other failure
+of that report stops the hand-off.
 
 Budgets
 -------

@@ -5,8 +5,9 @@ The grade runs ``clk_core`` at 9.09 ns (plan, 110 MHz grade). These runs
 timed release 1.1's layout at that period, chose how to make the grade,
 and tried three ways to close the readout window. They were made in the
 working build folder, on release 1.1's finished core of that folder,
-with the ECO and finishing stages started by hand and the constraints of
-the grade. No ``make signoff`` call has been made for the grade yet.
+with the ECO and finishing stages started by hand (T13 to T16) or by
+make (T17 to T19) and the constraints of the grade. The grade's sign-off call came after them
+(``runs/release_2_0.rst``).
 
 T13 and C12: release 1.1 at 9.09 ns
 -----------------------------------
@@ -283,16 +284,19 @@ report then carried no power figure. The item is listed for both levels.
 What stays open
 ---------------
 
-* The readout window: at the chip -0.122 ns of setup at fast and
-  -0.056 ns of hold at slow in flat timing (T15), -0.275 ns of setup at
-  fast through the core's views (C13), and at the core -0.383 ns of
-  setup at fast against the core's budget. Three attempts missed. What limits
-  it is that every cell of the kit slows 2.3 to 2.9 times from fast to
-  slow, the pads' own derates take 0.4 ns of the window at slow, and the
-  ``clk_core`` pad passes a falling edge 0.9 ns later than a rising one
-  at slow and 0.35 ns at fast. The rows are in ``signoff/pending``.
-* The bench's ``clk_link`` item, as above.
-* Not run for the grade yet: DRC, LVS, drop and electromigration, power,
-  equivalence, gate-level simulation, mutants, scan shift, the
-  four-state reset simulation, and a ``make signoff`` call from an
-  empty build folder.
+The grade's sign-off call (runs T20 and C16, ``runs/release_2_0.rst``)
+gave the same readout figures as T19 and C15.
+
+* The readout window: -0.100 ns of setup at fast and -0.047 ns of hold
+  at slow in flat timing, -0.246 ns of setup at fast through the core's
+  views, and -0.386 ns at fast and -0.126 ns at typical against the
+  core's budget. Three attempts missed. What limits it is that every
+  cell of the kit slows 2.3 to 2.9 times from fast to slow, the pads'
+  own derates take 0.4 ns of the window at slow, and the ``clk_core``
+  pad passes a falling edge 0.9 ns later than a rising one at slow and
+  0.35 ns at fast.
+* The bench's ``clk_link`` item, and with it the power check's refusal
+  of the workload run, the drop analysis that needs its power, and the
+  electromigration checks that read the drop analysis' currents.
+
+The rows are in ``signoff/pending``.

@@ -352,3 +352,18 @@ figure.
      - as T15, two more resized
      - 672,598
      - ``t13_grade110.rst``
+   * - T20, C16 (110 MHz grade, release 2.0 call)
+     - ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_RELEASES=2.0`` on a
+       fresh clone of ``41f15a8``
+     - both levels to GDS, whole sign-off runs: SIGNOFF FAIL (readout
+       window, the locked bench's link clock with the power and drop
+       that follow); own checks
+     - core -0.386 at fast (readout), +0.316 at slow; chip -0.246; flat
+       -0.100 setup, -0.047 hold
+     - -6.28 (core, readout outputs)
+     - +0.100 (core), +0.046 (chip)
+     - 0
+     - 0 (DRC clean at both levels)
+     - 31,973 logic cells
+     - 672,598
+     - ``release_2_0.rst``
