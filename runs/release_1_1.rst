@@ -91,3 +91,29 @@ note for the manifest), so nothing was built again::
 The manifest's head names release 1.1, the commit, the call and its
 runs, and ``doc/clock_report.rst`` now names run C11; its figures are
 those of C9. Release 1.1 is signed off by this call.
+
+The third call, on the grade's code
+-----------------------------------
+
+The grade changed the release constraint files (the period became a
+variable), the ECO stage, the view stage, the synthesis rule and the
+Makefile. Make rebuilt releases 1.0 and 1.1 byte for byte from that code
+(``runs/t13_grade110.rst``), and one more call judged them there: ``make
+signoff SIGNOFF_FLAGS=--release SIGNOFF_RELEASES="1.0 1.1"`` on a fresh
+clone of commit ``a5ba012`` with an empty build folder, runs T21
+(``tofh_core``), C17 (``tofh_chip``), T22 (``tofh_core_eco1``) and C18
+(``tofh_chip_eco1``). It took 151 minutes (02:51 to 05:22 UTC) and make ended with exit
+status 0::
+
+    SIGNOFF PASS tofh_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tofh_chip: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS tofh_core_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS tofh_chip_eco1: 32 passed; not applicable: rebuilt, faults
+
+The figures equal those of the two calls before: core setup +0.151 ns
+and hold +0.100 ns, chip +0.073 ns and +0.223 ns, core power 24.77 mW
+(release 1.0) and 24.84 mW (release 1.1), chip power 42.86 mW, core drop
+0.059%, chip drop 0.199%. Every own
+check of both releases passed, ``eco1-chip-frozen`` among them. So
+releases 1.0 and 1.1 stay signed off on the code that also builds the
+grade, whose own call is recorded in ``runs/release_2_0.rst``.

@@ -8,7 +8,8 @@ clone of commit ``41f15a8`` with an empty build folder. Make built
 release 1.0's two levels, ECO 1 and the grade from the checkout, and ran
 the sign-off command on ``tofh_core_110`` (run T20) and ``tofh_chip_110``
 (run C16), then the grade's own checks. Releases 1.0 and 1.1 were built
-but not judged in this call; their call is the one on ``1a80772``
+but not judged in this call. Their own call came after it, on commit
+``a5ba012``, and passed on all four configurations
 (``runs/release_1_1.rst``). The call took 111 minutes (00:58 to 02:49
 UTC) and make ended with exit status 2::
 
