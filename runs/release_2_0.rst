@@ -49,7 +49,7 @@ refuses a workload whose link clock is faster than the constraints'::
 The drop analysis (``ir``) needs that power, so the command measured no
 static drop at either level, and the project's electromigration checks
 found no segment currents to read. The chip's ``levels`` item fails
-because the core's run says FAIL. The bench is locked for this job, so
+because the core's run says FAIL. The bench is locked for the grade, so
 these items are listed with an estimate scaled from release 1.1 by the
 power that the refused run gave (27.18 mW for the core, 19.86 mW for the
 chip's pads). The estimates are not measurements.

@@ -106,7 +106,7 @@ window's setup reads 0.26 ns worse than at the chip. The bench ran at
 and ``FIGURE latency_max_cycles 14``. It drives ``clk_link`` at 0.995 of
 the core period, 9.04 ns, faster than the product's 100 MHz link and a
 harder load on the FIFO, and the command holds the bench's link clock
-to the design's 10 ns. The bench is locked for this job, so that item is
+to the design's 10 ns. The bench is locked for the grade, so that item is
 listed as a miss.
 
 The chip's sign-off timing on T15's views (C13) first failed on the
