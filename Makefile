@@ -662,7 +662,7 @@ ci-model:
 	    echo "ci-model: the spread check accepted the plain hash"; exit 1; fi
 	@echo "ci-model: the spread check rejects the plain hash"
 
-ci-function: eco1-source
+ci-function: eco1-source grade110-source
 	signoff run signoff/tofh_core.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/core_function
 	signoff run signoff/tofh_chip.toml --only lock,design,bench --out $(CI_OUT)/chip_function
 	signoff run signoff/tofh_core_eco1.toml --only lock,design,bench --out $(CI_OUT)/core_eco1_function
@@ -895,9 +895,30 @@ GRADE110 := CORE_BUILD=$(GRADE110_CORE_BUILD) CORE_RTL="$(ECO1_RTL)" \
     HANDOFF_SDC="$(wildcard constraints/*.sdc)" \
     CORE_IR_RUN=build/signoff/tofh_core_110 CHIP_IR_RUN=build/signoff/tofh_chip_110
 
-.PHONY: grade110 grade110-core grade110-chip grade110-own-checks grade110-equivalence
+.PHONY: grade110 grade110-source grade110-core grade110-chip grade110-own-checks grade110-equivalence
 
-grade110: grade110-core grade110-chip
+grade110: grade110-source grade110-core grade110-chip
+
+# Sources: release 1.1's, with the grade's bench patch on top. Its
+# +link_period_ns lets a run hold clk_link at the product's 10 ns, which
+# the bench and power checks need at the grade's core period. The RTL is
+# release 1.1's, so synthesis keeps reading ECO 1's copy.
+GRADE110_SOURCE := build/grade110/src
+GRADE110_BENCH_PATCH := eco/grade110_bench.patch
+
+grade110-source: $(GRADE110_SOURCE)/patched
+
+$(GRADE110_SOURCE)/inputs.sha: $(ECO1_PATCH) $(GRADE110_BENCH_PATCH) $(wildcard rtl/*.sv tb/*.sv model/*.py) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(GRADE110_SOURCE)/patched: $(GRADE110_SOURCE)/inputs.sha
+	rm -rf $(GRADE110_SOURCE)/rtl $(GRADE110_SOURCE)/tb $(GRADE110_SOURCE)/model $@
+	cp -r rtl tb model $(GRADE110_SOURCE)/
+	patch -p1 --no-backup-if-mismatch -d $(GRADE110_SOURCE) < $(ECO1_PATCH)
+	patch -p1 --no-backup-if-mismatch -d $(GRADE110_SOURCE) < $(GRADE110_BENCH_PATCH)
+	touch $@
 
 # The core: synthesis of release 1.1's RTL at the grade's period, which
 # the equivalence checks compare with, then the grade's changes on release

@@ -63,11 +63,11 @@
     "top": "tofh_tb",
     "files": [
       "build/eco1/src/rtl/tofh_chip.sv",
-      "build/eco1/src/tb/tofh_tb_pkg.sv",
-      "build/eco1/src/tb/tofh_spi_host.sv",
-      "build/eco1/src/tb/tofh_link_source.sv",
-      "build/eco1/src/tb/tofh_scoreboard.sv",
-      "build/eco1/src/tb/tofh_tb.sv"
+      "build/grade110/src/tb/tofh_tb_pkg.sv",
+      "build/grade110/src/tb/tofh_spi_host.sv",
+      "build/grade110/src/tb/tofh_link_source.sv",
+      "build/grade110/src/tb/tofh_scoreboard.sv",
+      "build/grade110/src/tb/tofh_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -81,7 +81,7 @@
       "+test=fifo",
       "+test=link_reset",
       "+test=resets",
-      "+test=readout",
+      "+test=readout +link_period_ns=10",
       "+test=queues",
       "+test=test_mode",
       "+test=saturation"

@@ -96,7 +96,9 @@ corners = ["shift_slow_1p08V_125C", "shift_fast_1p32V_m40C"]
 # the VSS pads of the west and east sides, TopMetal1 for the VSS pads of the
 # north and south sides. The points must move with the pads when the die
 # changes size.
+# Power at the product's clocks, with clk_link held at 10 ns, as for the core.
 [power]
+workload = "test=workload +link_period_ns=10"
 sources.VDD = [["TopMetal2", 1300.0, 2808.75], ["TopMetal2", 308.25, 1817.0],
                ["TopMetal2", 2808.75, 1817.0], ["TopMetal2", 1300.0, 308.25]]
 sources.VSS = [["TopMetal1", 1920.0, 2791.0], ["TopMetal2", 326.0, 1197.0],

@@ -89,6 +89,12 @@ sdc = ["constraints/tofh_core.func_110.sdc"]
 name = "shift"
 sdc = ["constraints/tofh_core.shift_110.sdc"]
 
+# Power at the product's clocks: the workload run with clk_link held at
+# 10 ns by +link_period_ns. The bench's own workload run keeps the link a
+# little faster than clk_core, so that its throughput window never runs dry.
+[power]
+workload = "test=workload +link_period_ns=10"
+
 # The kit's corners, with the pad library beside the cells
 [[corner]]
 name = "slow_1p08V_125C"
