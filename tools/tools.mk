@@ -90,6 +90,10 @@ export SCAN_SIMULATOR ?= poppy sim -f {filelist} --top {top} -nospecify
 # filled in by scripts/reset_xcheck.py
 export RESET_SIMULATOR ?= poppy sim -f {filelist} --top {top} -nospecify --threads 3
 
+# Simulator for RTL bench runs outside the sign-off command: {filelist} and
+# {plusargs} are filled in by the Makefile's rules
+BENCH_SIMULATOR ?= poppy sim -f {filelist} --top tofh_tb -nospecify --threads 4 --timescale 1ns/1ps {plusargs}
+
 # Equivalence of the finished netlist with the RTL
 # The layout's netlist, scan included, against the same reference as
 # above, with scan_en held at 0. For ECO 1 this is the proof that the
