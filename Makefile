@@ -651,7 +651,7 @@ CI_OUT := build/ci
 
 .PHONY: ci ci-model ci-function ci-early
 
-ci: ci-model ci-function place check-floorplan check-floorplan-bad equivalence ci-early
+ci: ci-model ci-function grade110-bench-bad place check-floorplan check-floorplan-bad equivalence ci-early
 	@echo "ci: every check passed"
 
 ci-model:
@@ -938,6 +938,40 @@ grade110-equivalence: grade110-core
 
 grade110-own-checks: grade110
 	$(MAKE) -k $(GRADE110) own-checks equivalence-final pad-list
+
+# The grade's burst window with clk_link slower than clk_core must pass on
+# the grade's sources and fail on a copy whose FIFO loses a word
+# (tests/cases/fifo_lost_word.patch). Both run the workload with the
+# product's clocks in the simulator.
+GRADE110_BENCH_BAD := build/grade110/bench_bad
+BENCH_MODELS = $(addprefix $(KIT_REF)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v) \
+    $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
+    $(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    RM_IHPSG13_2P_1024x32_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v)
+BENCH_FILES := tofh_tb_pkg.sv tofh_spi_host.sv tofh_link_source.sv tofh_scoreboard.sv tofh_tb.sv
+GRADE110_BENCH_RUN := +test=workload +link_period_ns=10 +period_ns=9.09
+bench_command = $(subst {plusargs},$(2),$(subst {filelist},$(1),$(BENCH_SIMULATOR)))
+
+.PHONY: grade110-bench-bad
+
+grade110-bench-bad: grade110-source
+	@rm -rf $(GRADE110_BENCH_BAD)
+	@mkdir -p $(GRADE110_BENCH_BAD)/src
+	@cp -r $(GRADE110_SOURCE)/rtl $(GRADE110_SOURCE)/tb $(GRADE110_BENCH_BAD)/src/
+	patch -p1 --no-backup-if-mismatch -d $(GRADE110_BENCH_BAD)/src < tests/cases/fifo_lost_word.patch
+	@for tree in good bad; do \
+	    if [ $$tree = good ]; then root=$(abspath $(GRADE110_SOURCE)); else root=$(abspath $(GRADE110_BENCH_BAD)/src); fi; \
+	    printf '%s\n' $(BENCH_MODELS) $$root/rtl/*.sv $(addprefix $$root/tb/,$(BENCH_FILES)) > $(GRADE110_BENCH_BAD)/$$tree.f; \
+	done
+	cd $(GRADE110_BENCH_BAD) && $(call bench_command,good.f,$(GRADE110_BENCH_RUN)) > good.log 2>&1; \
+	if grep -q 'BENCH FAIL' good.log || ! grep -q '^BENCH PASS' good.log; then \
+	    tail -5 good.log; echo "grade110-bench-bad: the workload failed on the grade's own sources"; exit 1; fi
+	@echo "grade110-bench-bad: the workload passed on the grade's own sources"
+	cd $(GRADE110_BENCH_BAD) && $(call bench_command,bad.f,$(GRADE110_BENCH_RUN)) > bad.log 2>&1; \
+	grep -m1 'BENCH FAIL' bad.log; \
+	if ! grep -q 'BENCH FAIL .*burst window one bin: .* words popped since rst_n, but the link sent' bad.log; then \
+	    echo "grade110-bench-bad: the slow-link burst window passed a FIFO that loses a word"; exit 1; fi
+	@echo "grade110-bench-bad: the slow-link burst window found the lost word"
 
 # Placement picture of the grade's changes on release 1.1's core: cells
 # added, resized or moved in red
