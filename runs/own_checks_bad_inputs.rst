@@ -3,7 +3,8 @@ Own checks on bad inputs
 
 Each check that the project writes was run once on an input that it must
 reject. The first row was run by hand on a changed copy of the test; the
-others are make targets, and CI runs the first three of them.
+others are make targets, and CI runs the first three of them and the
+last.
 
 .. list-table::
    :header-rows: 1
@@ -88,3 +89,10 @@ others are make targets, and CI runs the first three of them.
      - a copy of the chip's DEF with ``u_pad_irq`` moved
      - ``eco1-chip-frozen-bad: the moved pad was found``
        (``make eco1-chip-frozen-bad``, run C7)
+   * - the grade's burst window with ``clk_link`` slower than
+       ``clk_core`` (``eco/grade110_bench.patch``)
+     - ``tests/cases/fifo_lost_word.patch``, a FIFO whose write pointer
+       stays put for one word in 1,024 with bit 0 set
+     - ``burst window one bin: 6023 words popped since rst_n, but the
+       link sent 6035``; the grade's own sources pass
+       (``make grade110-bench-bad``, run B1; CI runs it)
