@@ -47,19 +47,36 @@ gathers release 1.0 and ``HANDOFF_RELEASE=2.0`` the 110 MHz grade, which
 make builds from the same checkout, and the manifest names the release in
 its first line and the grade in its head.
 
-The 110 MHz grade misses the readout window by 0.10 ns of setup at the
-fast corner and 0.05 ns of hold at the slow corner in flat timing (runs
-T20 and C16, the grade's sign-off call), and the sign-off command's
-timing of both levels fails on it. A board that samples ``rdo_data``
-with the specified 5.0 ns setup and -1.0 ns hold has that much less
-margin than specified at 110 MHz. The grade's static drop and
-electromigration were not measured, because the sign-off command takes
-the power from a bench run whose link clock is faster than the
-constraints' and refuses it; estimates scaled from release 1.1 by power
-stay far inside the limits (``runs/release_2_0.rst``). The chip's routes
-near the readout pins follow the grade's core abstract, so the grade's
-chip GDS differs from release 1.1's there, while its netlist, pad ring
-and core placement are release 1.0's.
+The 110 MHz grade misses the readout window, and only that (runs T23
+and C19, the grade's second sign-off call). With the specified board
+budget of 5.0 ns setup and -1.0 ns hold at the ``rdo_clk`` pin, the
+chip's sign-off timing through the core's views misses setup at the fast
+corner by 0.246 ns, and flat timing of both levels misses hold at the
+slow corner by 0.047 ns (and setup at fast by 0.100 ns). At the pins,
+``rdo_data`` and ``rdo_valid`` therefore change between 0.953 and
+4.336 ns after the ``rdo_clk`` edge, against the specified 1.0 to
+4.09 ns. A receiver passes these worst figures when its budget is at
+most 4.75 ns of setup and 0.95 ns of hold at the pins (``set_output_delay
+-max 4.75`` and ``-min -0.95`` on ``rdo_clk``), board skew between clock
+and data included. A board designed for the 100 MHz budget keeps 0.25 ns
+less setup margin and 0.05 ns less hold margin at 110 MHz.
+
+The grade's power was measured with ``clk_link`` at the product's 10 ns:
+26.66 mW for the core and 46.32 mW for the chip, with static drops of
+0.064% and 0.215% and electromigration at most 14.6% of the LEF limit
+(``runs/release_2_0.rst``). The chip's routes near the readout pins
+follow the grade's core abstract, so the grade's chip GDS differs from
+release 1.1's there, while its netlist, pad ring and core placement are
+release 1.0's.
+
+With ``clk_link`` at 10 ns against the grade's 9.09 ns core, the link
+receiver is ready again 11.65 to 12.99 ``clk_link`` cycles after
+``link_rst_n`` rises (``runs/b1_grade_bench.rst``), slightly earlier than
+the 12 to 15 cycles of the interface specification, which assume equal
+clocks. The core's side of that handshake counts in ``clk_core``
+cycles. A word sent just before the twelfth cycle can therefore be
+taken at the grade, where the specification has it ignored. A detector that starts its stream with a trigger after the release loses
+no hit either way.
 
 The chip
 --------

@@ -108,8 +108,9 @@ receiver takes words again 12 to 15 ``clk_link`` cycles after
 11 after the release to be ignored. That window comes from the core's
 side of the handshake, which counts in ``clk_core`` cycles. With the
 link 10% slower than the core, a trace of the receiver showed it ready
-11.65 to 12.99 link cycles after the release, so it took the hit sent on
-edge 11. That hit came after the reset and before any trigger, and it was
+11.65 to 12.99 link cycles after the release, and the FIFO's write
+pointer moved once more than the bench expected: the receiver took the
+last hit that the bench had sent for the ignored window. That hit came after the reset and before any trigger, and it was
 dropped and counted in ``DROP_NO_TRIGGER``, which is what the
 specification asks of such a hit. The bench, which had expected it to be
 ignored, found one word too many. A word received after the reset is

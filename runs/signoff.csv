@@ -26,6 +26,7 @@ tofh_chip_110,hold_slack_ns,0.046081
 tofh_chip_110,max_delays_ns,9.09
 tofh_chip_110,multicycles,3
 tofh_chip_110,period_ns,9.09
+tofh_chip_110,power_mw,46.3206
 tofh_chip_110,setup_slack_ns,-0.245901
 tofh_chip_110,synth_cells,62
 tofh_chip_110,timed_endpoints,116
@@ -73,6 +74,7 @@ tofh_core_110,hold_slack_ns,0.099985
 tofh_core_110,max_delays_ns,9.09
 tofh_core_110,multicycles,3
 tofh_core_110,period_ns,9.09
+tofh_core_110,power_mw,26.6605
 tofh_core_110,setup_slack_ns,-0.385849
 tofh_core_110,synth_cells,21920
 tofh_core_110,timed_endpoints,40970

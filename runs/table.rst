@@ -380,3 +380,31 @@ figure.
      - 31,972 logic cells
      - 672,328 (52.10%)
      - ``release_1_1.rst``
+   * - B1 (110 MHz grade's bench)
+     - the grade's layout of run T20; bench with ``eco/grade110_bench.patch``
+     - bench runs at ``clk_link`` 10 ns, ``--only`` bench, power, drop,
+       coverage and mutants; bad input of the slow-link window
+     - as T20
+     - as T20
+     - as T20
+     - 0
+     - 0
+     - 31,973 logic cells
+     - 672,598
+     - ``b1_grade_bench.rst``
+   * - T23, C19 (110 MHz grade, release 2.0 second call)
+     - ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_RELEASES=2.0`` on a
+       fresh clone of ``99ca98b``
+     - both levels to GDS, whole sign-off runs: SIGNOFF FAIL on the
+       readout window and on the record of the new power figure; power
+       26.66 / 46.32 mW, drop 0.064% / 0.215%, electromigration 12.2% /
+       14.6%; own checks
+     - core -0.386 at fast (readout), chip -0.246; flat -0.100 setup,
+       -0.047 hold
+     - -6.28 (core, readout outputs)
+     - +0.100 (core), +0.046 (chip)
+     - 0
+     - 0 (DRC clean at both levels)
+     - 31,973 logic cells
+     - 672,598
+     - ``release_2_0.rst``
