@@ -70,15 +70,16 @@ Which run measures what
        product's clocks: ``clk_core`` at 9.09 ns and ``clk_link`` at
        10 ns.
 
-In that power run the slow branch sees 3,882 pops in a window of 4,270
-cycles, 90.91%, against about 3,881 words sent by the link.
+Run on the RTL with those plusargs, the workload's slow branch saw 3,882
+pops in a window of 4,270 cycles, 90.91%, against about 3,881 words sent
+by the link.
 
 All twelve runs at 10 ns
 ------------------------
 
 We also ran each of the twelve tests with ``+link_period_ns=10`` and
-``+period_ns=9.09`` (seed 1), outside the sign-off command, on the build
-that the bench item uses. Nine pass. Three fail, and none of them is in
+``+period_ns=9.09`` (seed 1), outside the sign-off command, in a bench
+built with the bench check's own Verilator command. Nine pass. Three fail, and none of them is in
 the configurations with the plusarg.
 
 .. list-table::
