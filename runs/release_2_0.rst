@@ -37,9 +37,10 @@ The ``record`` item failed on both levels with ``1 figures are not in
 runs/signoff.csv (--record writes them): power_mw``. The first call had
 no power figure to record. After the call, ``signoff run ... --only
 power --record`` on the call's build wrote the two figures (26.66 and
-46.32 mW, the same as in the call) into ``runs/signoff.csv``. The call
-was not repeated for this, so its own verdict lines above still show the
-item.
+46.32 mW, the same as in the call) into ``runs/signoff.csv``, and
+``--only power,record`` on the same build then gave ``PASS  record  2 of
+2 items passed`` at both levels. The whole call was not repeated for
+this, so its own verdict lines above still show the item.
 
 Power, drop and electromigration
 --------------------------------
