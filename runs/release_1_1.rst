@@ -117,3 +117,28 @@ and hold +0.100 ns, chip +0.073 ns and +0.223 ns, core power 24.77 mW
 check of both releases passed, ``eco1-chip-frozen`` among them. So
 releases 1.0 and 1.1 stay signed off on the code that also builds the
 grade, whose own call is recorded in ``runs/release_2_0.rst``.
+
+The fourth call, on the grade's bench
+-------------------------------------
+
+The second call of the grade changed the Makefile (the grade's source
+copy with its bench patch, and a bad-input target that CI runs) and the
+make include of the tools (the simulator command for that target). Both
+are read when releases 1.0 and 1.1 are built, so they were called again:
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_RELEASES="1.0 1.1"`` on a
+fresh clone of commit ``58c2537`` with an empty build folder, runs T24
+(``tofh_core``), C20 (``tofh_chip``), T25 (``tofh_core_eco1``) and C21
+(``tofh_chip_eco1``). It took 156 minutes (09:24 to 12:00 UTC) and make
+ended with exit status 0::
+
+    SIGNOFF PASS tofh_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tofh_chip: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS tofh_core_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS tofh_chip_eco1: 32 passed; not applicable: rebuilt, faults
+
+The figures equal those of the third call: core setup +0.151 ns and
+hold +0.100 ns, chip +0.073 ns and +0.223 ns, core power 24.77 mW
+(release 1.0) and 24.84 mW (release 1.1), chip power 42.86 and 42.93 mW,
+core drop 0.059%, chip drop 0.199% and 0.200%. Every own check of both
+releases passed, ``eco1-chip-frozen`` and the equivalence of ECO 1's
+finished netlist among them.

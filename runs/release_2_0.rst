@@ -174,9 +174,10 @@ The typical corner and scan shift were not part of the clock report.
 Power, drop and electromigration rest on one workload at the product's
 clocks, without cell delays. Releases 1.0 and 1.1 were not judged in
 either call of the grade. The second call's job changed the Makefile
-and the make include of the tools, which their builds also read, so a
-call of releases 1.0 and 1.1 on commit ``58c2537`` was started after it
-(``runs/release_1_1.rst``).
+and the make include of the tools, which their builds also read, so
+releases 1.0 and 1.1 were called again on commit ``58c2537`` after it,
+with SIGNOFF PASS on all four configurations (runs T24, C20, T25, C21,
+``runs/release_1_1.rst``).
 
 The first call
 --------------

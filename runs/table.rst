@@ -408,3 +408,16 @@ figure.
      - 31,973 logic cells
      - 672,598
      - ``release_2_0.rst``
+   * - T24, C20, T25, C21 (releases 1.0 and 1.1, fourth call)
+     - commit ``58c2537`` (the grade's bench patch and make rules);
+       ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_RELEASES="1.0 1.1"``
+       from an empty build folder
+     - release 1.0 and ECO 1 to GDS; PASS on all four configurations
+     - core +0.151, chip +0.073 (sign-off)
+     - 0
+     - core +0.100, chip +0.223 (sign-off)
+     - 0
+     - 0
+     - 31,972 logic cells
+     - 672,328 (52.10%)
+     - ``release_1_1.rst``
