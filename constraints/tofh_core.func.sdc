@@ -15,10 +15,13 @@ create_clock -name spi_sck -period 40 [get_ports spi_sck]
 # measures the data window from its pin. The readout registers launch on
 # clk_core's rising edge, half a cycle before rdo_clk rises.
 create_generated_clock -name rdo_clk -source [get_ports clk_core] -master_clock clk_core -divide_by 1 -invert [get_ports rdo_clk]
-# Until the tree is built the clocks are ideal, but the delay cells in
-# rdo_clk's path set the readout window. We stand in their delay at the slow
-# corner (inverter, gate and five delay cells, about 2.0 ns) until the tree
-# gives the real one.
+# Until the tree is built the clocks are ideal, but the path from the readout
+# leaf to the rdo_clk pin sets the readout window. Its inverter, clock gate and
+# four delay cells take about 2.4 ns at the slow corner and 1.0 ns at the fast
+# one, before wires. We stand in a fixed 2.0 ns for that path in synthesis and
+# placement, which leaves the slow setup check a little pessimistic. Once the
+# tree exists, this file must be read with ::clock_tree_built set to 1, so
+# that the real path is timed instead of the stand-in.
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
     set_clock_latency -source 2.0 [get_clocks rdo_clk]
 }
