@@ -69,14 +69,10 @@ follow the grade's core abstract, so the grade's chip GDS differs from
 release 1.1's there, while its netlist, pad ring and core placement are
 release 1.0's.
 
-With ``clk_link`` at 10 ns against the grade's 9.09 ns core, the link
-receiver is ready again 11.65 to 12.99 ``clk_link`` cycles after
-``link_rst_n`` rises (``runs/b1_grade_bench.rst``), slightly earlier than
-the 12 to 15 cycles of the interface specification, which assume equal
-clocks. The core's side of that handshake counts in ``clk_core``
-cycles. A word sent just before the twelfth cycle can therefore be
-taken at the grade, where the specification has it ignored. A detector that starts its stream with a trigger after the release loses
-no hit either way.
+After a link reset the grade's receiver can take a word one ``clk_link``
+edge earlier than at 100 MHz, because the core's side of the reset
+handshake counts in ``clk_core`` cycles. The interface specification
+(Resets) gives the window for both clock rates.
 
 The chip
 --------
@@ -189,9 +185,10 @@ and ``scan_en`` at 0 and ``spi_cs_n`` high, and starts ``clk_core`` and
        cycle after release.
    * - ``link_rst_n``
      - 8 cycles of ``clk_core`` and 8 of ``clk_link``
-     - the receiver takes words again 12 to 15 ``clk_link`` cycles after
-       release, later while a bank holds the pops back. Registers and
-       counters are kept.
+     - the receiver ignores the words on the first ``clk_link`` edges
+       after release and then takes words again, in the window that the
+       interface specification (Resets) gives in ``clk_link`` edges.
+       Registers and counters are kept.
 
 Every register resets to 0, so the host writes the bin edges and the
 region before it sets ``CONTROL.acquire``. An SPI frame that began more
@@ -362,7 +359,12 @@ repair on extracted wires.
    * - constraints
      - ``tofh_core.func.sdc``, ``tofh_core.shift.sdc``,
        ``tofh_core.common.sdc``
-     - as written, each mode's file sources the common file beside it
+     - as written, each mode's file sources the common file beside it.
+       Once the clock tree exists, the functional file must be read with
+       the Tcl global ``::clock_tree_built`` set to 1. Without it a fixed
+       2.0 ns source latency stands in for ``rdo_clk``'s whole path, which
+       suits ideal clocks only, and with propagated clocks the readout
+       window is then timed wrongly
 
 Each timing model is written in a session with only its own corner's
 Liberty loaded. With several corners in one session every model took the

@@ -95,6 +95,10 @@ Link words
 ----------
 
 A word is taken on a rising edge of ``clk_link`` where ``link_valid`` is 1.
+The receiver registers the word at the pads on that edge and writes it into
+the event FIFO, or refuses it, on the next one. So ``clk_link`` may stop
+between words, but only after at least one rising edge with
+``link_valid`` = 0 has followed the last word.
 
 .. list-table::
    :header-rows: 1
@@ -220,6 +224,8 @@ The core accepts one word per ``clk_core`` cycle, sustained, for any mix
 of bins and superpixels, while no readout runs. A burst in which every hit
 goes to one counter also runs at one word per cycle during a readout,
 because repeated hits to one counter merge in the bank's coalescing queue.
+A burst at one bin over any 4x4 block of superpixels does the same,
+because the hash gives each bank at most three of its counters.
 Hits spread over many counters of one bank during a readout may fill that
 bank's queue, and the pops then pause until it drains.
 
@@ -265,9 +271,10 @@ plus its current value equals the accepted hits for that counter, as
 long as the counter was never loaded with ``COUNTER_LOAD`` and never
 saturated.
 
-When the last word has left, ``FLAGS.readout_done`` is set and
-``STATUS.readout_busy`` returns to 0. A start while a readout runs or
-before ``STATUS.ready`` is refused and sets ``FLAGS.start_refused``.
+``STATUS.readout_busy`` returns to 0 on the ``clk_core`` edge after the
+one that launches the last word, and ``FLAGS.readout_done`` is set on the
+edge after that. A start while a readout runs or before ``STATUS.ready``
+is refused and sets ``FLAGS.start_refused``.
 
 Counter access
 --------------
@@ -292,7 +299,8 @@ The first byte is the command: bit 7 is 1 for a write and 0 for a read,
 bits 6:0 are the register address.
 
 * Write: edges 1 to 8 carry the command and edges 9 to 40 the 32-bit
-  value. The write is carried out after edge 40.
+  value. The write is carried out two to four ``clk_core`` cycles after
+  edge 40.
 * Read: edges 1 to 8 carry the command, edges 9 to 16 are dummy cycles,
   and the host samples the value's bit ``31 - j`` on edge ``17 + j``
   (j = 0 to 31). The chip drives each bit from the rising edge before the
@@ -313,9 +321,10 @@ Registers
 ---------
 
 Registers are 32 bits. Unused bits read 0 and ignore writes. An address
-with no register reads 0 and ignores writes. Every register resets to 0
-on ``rst_n``, so the bin edges and the region must be written before the
-first acquisition.
+with no register reads 0 and ignores writes, and a write to a register
+whose access is R is ignored. Every register resets to 0 on ``rst_n``, so
+the bin edges and the region must be written before the first
+acquisition.
 
 .. list-table::
    :header-rows: 1
@@ -417,8 +426,11 @@ first acquisition.
      - bits 14:0, bin edge ``k`` = address - 0x20
 
 The event counters (0x10 to 0x16) and the snapshot sources count modulo
-2**32 from ``rst_n``. ``DROP_LINK`` is counted in ``clk_link`` and reaches
-the register Gray-coded, so it can lag the link by a few cycles.
+2**32 from ``rst_n``. The snapshot sources start on the third ``clk_core``
+edge after ``rst_n`` rises, or on the fourth when ``rst_n`` rises too close
+before the first edge to be seen on it. ``DROP_LINK`` is counted in
+``clk_link`` and reaches the register Gray-coded, so it can lag the link
+by a few cycles.
 ``snapshot`` copies the three sources in one cycle.
 
 Status and flags
@@ -479,8 +491,8 @@ counter or been dropped. On completion, ``latency`` is the number of
 ``clk_core`` cycles from the marked word's pop to the write of its
 counter (14 for a hit that met no contention), ``contended`` tells whether
 it met contention, and ``dropped`` whether it was a trigger or was
-dropped or discarded, in which case ``latency`` is 0. ``latency``
-saturates at 255. A new ``arm_probe`` clears ``PROBE``.
+dropped or discarded, in which case ``latency`` and ``contended`` are 0.
+``latency`` saturates at 255. A new ``arm_probe`` clears ``PROBE``.
 
 Ordering rules
 --------------
@@ -537,8 +549,10 @@ A link reset is seen in each clock through its own synchronizer. In
 ``clk_core`` the pops stop within three cycles, and once the read stage
 is empty the core discards the words left in the FIFO and clears the
 trigger time's valid mark. The receiver takes words again only after both
-sides have left the reset, 12 to 15 ``clk_link`` cycles after
-``link_rst_n`` rises (longer while a bank holds the pops back).
+sides have left the reset. Counting the rising edges of ``clk_link`` from
+the first one after ``link_rst_n`` rises, the words on edges 1 to 11 are
+ignored (1 to 10 in the 110 MHz grade), and every word from edge 15 on is
+taken, or from a later edge while a bank holds the pops back.
 Words received in the three ``clk_link`` cycles after ``link_rst_n``
 falls, and words that were in the FIFO, are either binned against the old
 trigger or discarded; the order is free. No word received after the reset

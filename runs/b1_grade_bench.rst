@@ -103,9 +103,9 @@ the configurations with the plusarg.
      - pass
      -
 
-The ``link_reset`` misses are a finding. The specification says that the
-receiver takes words again 12 to 15 ``clk_link`` cycles after
-``link_rst_n`` rises, and the bench expects the words on link edges 1 to
+The ``link_reset`` misses are a finding. The specification then said
+that the receiver took words again 12 to 15 ``clk_link`` cycles after
+``link_rst_n`` rose, and the bench expects the words on link edges 1 to
 11 after the release to be ignored. That window comes from the core's
 side of the handshake, which counts in ``clk_core`` cycles. With the
 link 10% slower than the core, a trace of the receiver showed it ready
@@ -119,8 +119,22 @@ still never binned against an old trigger, so we list this as a gap in
 the specification's ready time for the grade, not as a fault of the
 function. The same test passes with the link 0.5% slower than the core
 at 10 ns (10.05 ns) and at equal periods, and fails again with an 11 ns
-link against a 10 ns core. ``doc/integration.rst`` gives the grade's
-figure.
+link against a 10 ns core.
+
+Later the interface specification was changed to give the window in
+``clk_link`` edges counted from the release, which is what the bench
+checks, instead of cycles of time: words on edges 1 to 11 are ignored (1
+to 10 in the grade) and every word from edge 15 on is taken. The RTL gives
+this bound directly. The core's side counts 11 ``clk_core`` edges (two
+synchronizer stages of ``link_rst_n``, eight flush cycles and the
+read-ready register), and the ready flag then passes two ``clk_link``
+stages, so the first word taken lies more than 10 core cycles plus one
+link cycle after the release. That is after edge 11 at equal 10 ns
+clocks, and after edge 10 against the grade's 9.09 ns core. The grade's
+receiver meets the changed specification. The bench's ``link_reset``
+test still expects edges 1 to 11 to be ignored at any clocks, so at the
+grade's clocks it fails for that reason alone, and no test checks the
+grade's window.
 
 The bad input
 -------------
