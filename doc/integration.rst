@@ -362,9 +362,12 @@ repair on extracted wires.
      - as written, each mode's file sources the common file beside it.
        Once the clock tree exists, the functional file must be read with
        the Tcl global ``::clock_tree_built`` set to 1. Without it a fixed
-       2.0 ns source latency stands in for ``rdo_clk``'s whole path, which
-       suits ideal clocks only, and with propagated clocks the readout
-       window is then timed wrongly
+       2.0 ns latency replaces ``rdo_clk``'s whole propagated path, tree
+       and delay cells, and the readout window is timed wrongly. On
+       release 1.0's block (run T26) the readout outputs' slow setup slack
+       then reads -1.393 ns instead of +0.931 ns, and their slow hold
+       slack 3.662 ns instead of 0.833 ns
+       (``runs/r3_readout_clock_standin.rst``)
 
 Each timing model is written in a session with only its own corner's
 Liberty loaded. With several corners in one session every model took the

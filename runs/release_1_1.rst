@@ -142,3 +142,32 @@ hold +0.100 ns, chip +0.073 ns and +0.223 ns, core power 24.77 mW
 core drop 0.059%, chip drop 0.199% and 0.200%. Every own check of both
 releases passed, ``eco1-chip-frozen`` and the equivalence of ECO 1's
 finished netlist among them.
+
+The fifth call, on a comment in the constraints
+-----------------------------------------------
+
+The comment above the readout clock's stand-in latency in the core's
+functional constraints was rewritten (what the 2.0 ns stands for, and
+that the file must be read with ``::clock_tree_built`` set to 1 once the
+tree exists). No command changed, but the file is an input of both
+releases and of the hand-off, so they were called again: ``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_RELEASES="1.0 1.1"`` on a fresh clone of
+commit ``bacca81`` with an empty build folder, runs T26 (``tofh_core``),
+C22 (``tofh_chip``), T27 (``tofh_core_eco1``) and C23
+(``tofh_chip_eco1``). It took 141 minutes (20:04 to 22:25 UTC) and make
+ended with exit status 0::
+
+    SIGNOFF PASS tofh_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tofh_chip: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS tofh_core_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS tofh_chip_eco1: 32 passed; not applicable: rebuilt, faults
+
+The figures equal those of the fourth call: core setup +0.151 ns and
+hold +0.100 ns, chip +0.073 ns and +0.223 ns, core power 24.77 mW
+(release 1.0) and 24.84 mW (release 1.1), chip power 42.86 and 42.93 mW,
+core drop 0.059%, chip drop 0.199% and 0.200%. Every own check of both
+releases passed, ``eco1-chip-frozen`` and the equivalence of ECO 1's
+finished netlist among them. ``make handoff`` on the call's build
+gathered 23 files of release 1.1 with the new constraints; its clock
+report differs from ``doc/clock_report.rst`` only in the line that names
+the run.

@@ -421,3 +421,28 @@ figure.
      - 31,972 logic cells
      - 672,328 (52.10%)
      - ``release_1_1.rst``
+   * - T26, C22, T27, C23 (releases 1.0 and 1.1, fifth call)
+     - commit ``bacca81`` (a rewritten comment in the core's functional
+       constraints); ``make signoff SIGNOFF_FLAGS=--release
+       SIGNOFF_RELEASES="1.0 1.1"`` from an empty build folder
+     - release 1.0 and ECO 1 to GDS; PASS on all four configurations
+     - core +0.151, chip +0.073 (sign-off)
+     - 0
+     - core +0.100, chip +0.223 (sign-off)
+     - 0
+     - 0
+     - 31,972 logic cells
+     - 672,328 (52.10%)
+     - ``release_1_1.rst``
+   * - R3 (readout clock stand-in)
+     - T26's core, final netlist and view SPEF
+     - timing of the readout outputs with the functional constraints read
+       without and with ``::clock_tree_built``
+     - readout outputs at slow: -1.393 without, +0.931 with
+     - -
+     - readout outputs at slow: +3.662 without, +0.833 with
+     - -
+     - -
+     - as T26
+     - as T26
+     - ``r3_readout_clock_standin.rst``
