@@ -47,8 +47,8 @@ gathers release 1.0 and ``HANDOFF_RELEASE=2.0`` the 110 MHz grade, which
 make builds from the same checkout, and the manifest names the release in
 its first line and the grade in its head.
 
-The 110 MHz grade misses the readout window, and only that (runs T23
-and C19, the grade's second sign-off call). With the specified board
+The 110 MHz grade misses the readout window, and only that (runs T28
+and C24, the grade's third sign-off call). With the specified board
 budget of 5.0 ns setup and -1.0 ns hold at the ``rdo_clk`` pin, the
 chip's sign-off timing through the core's views misses setup at the fast
 corner by 0.246 ns, and flat timing of both levels misses hold at the

@@ -2,10 +2,46 @@ Release 2.0: the 110 MHz grade's calls
 ======================================
 
 Release 2.0 is the 110 MHz grade, release 1.1's function with
-``clk_core`` at 9.09 ns (plan, 110 MHz grade). It has been called twice.
-The second call, on the grade's bench with the product's link clock
-(``runs/b1_grade_bench.rst``), is the current one. The grade is not
-signed off, on the readout window alone.
+``clk_core`` at 9.09 ns (plan, 110 MHz grade). It has been called three
+times. The third call, after a comment change in the core's functional
+constraints, is the current one. The grade is not signed off, on the
+readout window alone.
+
+The third call
+--------------
+
+The comment above the readout clock's stand-in latency in
+``constraints/tofh_core.func.sdc``, which the grade's constraints read,
+was rewritten. No command changed, but the file is an input of the
+grade's build, so the grade was called again: one ``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_RELEASES=2.0`` on a fresh clone of
+commit ``f828827`` with an empty build folder, from 22:33 to 00:04 UTC
+(91 minutes), runs T28 (``tofh_core_110``) and C24 (``tofh_chip_110``).
+It ended with exit status 2::
+
+    SIGNOFF FAIL tofh_core_110 (not signed off): 30 passed; failed: slack;
+                 not applicable: rebuilt, levels, faults
+    SIGNOFF FAIL tofh_chip_110 (not signed off): 30 passed; failed: slack, levels;
+                 not applicable: rebuilt, faults
+
+The slack items are the readout window with the second call's figures
+(-0.386 ns at fast and -0.126 ns at typical in the core, -0.246 ns at
+fast in the chip), and the chip's ``levels`` item follows the core's
+verdict. The ``record`` item passed at both levels (``PASS  record  18
+of 18 items passed``), now that ``runs/signoff.csv`` holds the power
+figures. Every other figure equals the second call's: power 26.66 and
+46.32 mW, drop 0.064% and 0.215%, electromigration 12.2% (Metal1) in
+the core and 14.6% (a single-cut TopVia2 of a pad join) in the chip, 2
+cells added, 1 removed and 21 resized by the grade, bench
+throughput 100%. Of the own checks, scan shift (8 of 8 chains), the
+four-state reset simulation, electromigration of both levels,
+utilization and the equivalence of the finished netlist passed, and
+flat timing and both clock reports failed on the readout window alone,
+with the second call's figures (-0.100 ns setup at fast, -0.047 ns hold
+at slow, -0.421 ns against the core's budget). ``make handoff
+HANDOFF_RELEASE=2.0`` on the call's build gathered 27 files. Its clock
+report differs from ``doc/clock_report_110.rst`` only in the line that
+names the run.
 
 The second call
 ---------------

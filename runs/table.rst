@@ -446,3 +446,19 @@ figure.
      - as T26
      - as T26
      - ``r3_readout_clock_standin.rst``
+   * - T28, C24 (110 MHz grade, release 2.0 third call)
+     - ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_RELEASES=2.0`` on a
+       fresh clone of ``f828827`` (the comment change in the core's
+       functional constraints)
+     - both levels to GDS, whole sign-off runs: SIGNOFF FAIL on the
+       readout window alone, record passing; power 26.66 / 46.32 mW, drop
+       0.064% / 0.215%, electromigration 12.2% / 14.6%; own checks
+     - core -0.386 at fast (readout), chip -0.246; flat -0.100 setup,
+       -0.047 hold
+     - -6.28 (core, readout outputs)
+     - +0.100 (core), +0.046 (chip)
+     - 0
+     - 0 (DRC clean at both levels)
+     - 31,973 logic cells
+     - 672,598
+     - ``release_2_0.rst``
